@@ -1,0 +1,181 @@
+..
+   ==========================================================================
+   design_review.rst - review findings, fixes and covering runs
+   ==========================================================================
+
+=============================
+CHARR-LLR Design Review
+=============================
+
+1 Findings
+==========
+
+The plan was reviewed in two rounds by working concrete cases through it.
+Findings R1 to R11 come from the first round and S1 to S5 from the second,
+and every fix stands in the CHARR-LLR Design Specification except that of
+S4, which stays open until the first power-grid analysis. The findings are
+listed below. A run marked planned has not been made yet, and its result
+will be in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - serious
+     - At 16 lanes one plane word feeds four output cycles, but only the
+       macro output held it. An ingress write in the next cycle reloads
+       that output with the old contents of the written address, so cells
+       16 to 63 of the word get wrong read bits, LLRs and counts. Reading
+       the macro every cycle instead blocks ingress for the whole
+       emission.
+     - A 5 x 64-bit plane word register captures each read, and the
+       lane-group select works from it. Each macro is read once per local
+       word and is free for writes in three cycles of four. The latency
+       stays at 8 cycles.
+     - ``overlap`` run, writes to every plane macro between the reads of
+       one word, checked cell by cell (planned)
+   * - R2
+     - serious
+     - An ``EMIT`` was acknowledged only on acceptance. A slot left one
+       word short (a dropped beat leaves a bank at 359 of 360) held the
+       register port for good, so firmware could neither read the error
+       count nor abort. A repeated ``EMIT`` of a slot just freed could
+       emit stale data.
+     - Every ``EMIT`` is acknowledged at once with its outcome in
+       ``reg_rdata``. A slot status register and an abort command are
+       added, and the latency counts from an accepting acknowledge.
+     - ``commands`` run, every command in every slot state and a slot one
+       beat short then aborted (planned)
+   * - R3
+     - serious
+     - The gather stages saw the registered hold one cycle before the
+       banks, which register it again at their port. On every hold the
+       gather skipped one word and took the next twice, and the word count
+       still came to 288.
+     - The gather stages act on a copy of the hold delayed by one more
+       register, so every emission stage freezes and resumes at the same
+       edge.
+     - ``stall`` run, ``llr_ready`` low for one cycle, every other cycle
+       and for long stretches, every word and tag checked (planned)
+   * - R4
+     - serious
+     - The hold followed ``llr_ready``. A decoder that raises ready only
+       after it sees valid deadlocked the block, and one that raised it
+       late pushed the first word far past 10 cycles, although the buffer
+       was empty.
+     - The hold is derived from the output buffer's credit, and
+       ``llr_ready`` only pops the buffer.
+     - ``late_ready`` run, ready low from before the ``EMIT``, with
+       ``emit_latency`` measured (planned)
+   * - R5
+     - serious
+     - A hold starting in the cycle after a macro read lost that read,
+       since the macro output is valid only in the cycle after a read. The
+       two table reads of an emission start had the same fault.
+     - The plane word register loads only in cycles that are not frozen,
+       and a read whose data would land in a frozen cycle is issued again
+       when the hold clears.
+     - ``stall`` run, holds starting in every phase of a word and in
+       cycles 2 to 4 of a start (planned)
+   * - R6
+     - minor
+     - ``chN_ready`` comes from a register, so it stayed high in the first
+       cycle of the synchronized reset, and a beat accepted then was
+       lost.
+     - Each ready and acknowledge output is ANDed with the inverse of the
+       synchronized reset.
+     - ``reset`` run, a beat offered in every cycle from ``rst_n`` falling
+       until two cycles after the banks are in reset, and in the first
+       cycle after reset (planned)
+   * - R7
+     - minor
+     - A ``LANES`` of 9 to 15 does not split a 64-cell word into 16-cell
+       segments, so the output word cannot be built.
+     - ``LANES`` is 8 or 16.
+     - First synthesis at 16 lanes, recorded in the run records (planned)
+   * - R8
+     - minor
+     - At 8 lanes the last word less the first, plus one, gives 575
+       cycles for a slot instead of 576.
+     - ``slot_cycles`` adds 16 / ``LANES`` to the difference.
+     - ``FIGURE slot_cycles`` of the ``workload`` run against the model's
+       count (planned)
+   * - R9
+     - minor
+     - Table words are 64 bits wide and the register port 32, and the
+       macro has no write mask, so writing the second half overwrote the
+       first. A table write in one of the two table-read cycles of a start
+       had no free cycle.
+     - Each bank keeps the low half and writes the whole word with the
+       high half, and holds a colliding write in a one-entry register.
+     - ``config`` run, both halves in both orders, and a write in the
+       start cycles of an emission of that die (planned)
+   * - R10
+     - minor
+     - With the bank fed along its whole M5 straps and the top loaded at
+       its M6 vias, the strap metal between the two was in neither
+       analysis. At 3 mW per macro it adds about 0.4%, which can push two
+       passing levels over 2.5%.
+     - The pitch and offset of the M6 straps over a bank are part of the
+       bank interface, and the bank analysis is fed only at their
+       crossings with its M5 straps.
+     - Sign-off ``ir`` run of the bank with its sources at the M6
+       crossings, and the top's run, summed against 2.5% (planned, not
+       yet run)
+   * - R11
+     - minor
+     - About 1,900 port and channel pipeline flip-flops were in no gated
+       group and toggled while idle, against the 15% idle limit.
+     - Each port group and pipeline register is gated by its own valid.
+     - Idle power run, with the ten largest idle contributors listed
+       (planned)
+   * - S1
+     - serious
+     - With the decoder stalled over the end of a slot, an emission could
+       start while the output buffer still held the last words of the
+       previous slot. The first word of the new slot then came later than
+       10 cycles.
+     - A slot stays EMITTING until the buffer has drained, and an ``EMIT``
+       is refused as BUSY until then, so every emission starts with an
+       empty buffer.
+     - ``commands`` run, ``EMIT`` while the last words of a slot wait in
+       the buffer (planned)
+   * - S2
+     - serious
+     - An abort of a slot during its own emission was undefined.
+     - ``SLOT_ABORT`` of an EMITTING slot is refused as IN_EMISSION, and
+       ``SLOT_OPEN`` is refused unless the slot is FREE.
+     - ``commands`` run, every command in every slot state (planned)
+   * - S3
+     - serious
+     - Beats accepted before an abort could still reach a bank after the
+       slot was reopened and be counted toward it.
+     - An aborted slot is ABORTING while beats of the slot are dropped at
+       the channel heads. Once no such beat is left in the crossbar
+       registers, a clear command makes each bank drop the beats of the
+       slot it still holds and zero its count. The slot is FREE within 64
+       cycles.
+     - ``commands`` run, an abort at once followed by a reopen under
+       channel contention, then a full fill and emission (planned)
+   * - S4
+     - minor
+     - The top's IR-drop analysis had no load for the standard cells of
+       the banks.
+     - Each bank is to be loaded in the top's analysis with 16.5 mW of
+       macros plus its standard-cell power under the workload, at the M5
+       and M6 crossings. Open until the first power-grid analysis.
+     - Sign-off ``ir`` run of the top with the bank loads (planned, open)
+   * - S5
+     - serious
+     - A slot was freed before its threshold proposal was written, and the
+       valley finder could read the die of a slot reopened in the
+       meantime.
+     - The slot stays EMITTING until the proposal is written, and the
+       finder takes its own copy of the die and page type at readout.
+     - ``commands`` run, proposal read as the slot turns FREE (planned)

@@ -1,0 +1,602 @@
+..
+   ==========================================================================
+   specification.rst - CHARR-LLR design, floorplan, power and clocking
+   ==========================================================================
+
+==================================
+CHARR-LLR Design Specification
+==================================
+
+1 Design
+========
+
+1.1 Function
+------------
+
+CHARR-LLR builds the soft-decision LLRs that the LDPC decoder of an
+8-channel TLC SSD controller uses after a codeword has failed hard decode.
+Firmware then rereads the codeword's wordline. The target page is read at
+its hard threshold and at two soft strobes, and the two sibling pages are
+read hard. The eight flash channel controllers deliver these five read
+planes as 64-cell beats, in any order and interleaved with other
+codewords.
+
+The block stores the beats of a codeword in one of three slots, so that a
+slot can fill while another is being emitted. When firmware requests the
+emission of a complete slot, the five read bits of each cell are mapped to
+a 5-bit voltage region through a map chosen by page type, and the region
+is looked up in the source die's 32-entry table of 4-bit LLRs. The LLRs
+leave the block as 512-bit words of 128 cells. At the same time the cells
+are counted by region into 32 bins, and after the emission a valley finder
+proposes re-centered read thresholds for the die. What is seen at the
+ports and registers is given in the CHARR-LLR Interface Specification, and
+is not repeated here.
+
+1.2 Levels and sizes
+--------------------
+
+The block is built in ASAP7 at 1.0625 GHz, a period of 941 ps, as two
+levels. The bank partition ``llr_bank`` is hardened once and placed eight
+times (``u_bank0`` to ``u_bank7``), and the top ``charr_llr`` holds the
+logic that is shared. Each bank holds one eighth of every slot. The
+planned sizes of the two levels are listed below.
+
+================ ========= ============ ========================= =========
+Level            Copies    Cells each   Macros each               Cells
+================ ========= ============ ========================= =========
+``charr_llr``    1         17,000       none                      17,000
+``llr_bank``     8         24,000       5 ``fakeram_256x64``,     192,000
+                                        1 ``fakeram7_128x64``
+Total                                   48 macros                 209,000
+================ ========= ============ ========================= =========
+
+The cell counts are estimates. The sign-off limits allow twice each figure
+as a ceiling (34,000 for the cells of the top and 48,000 for a bank).
+
+1.3 Lane count
+--------------
+
+The parameter ``LANES`` is the number of cells that a bank converts per
+cycle. It sets most of the logic of a bank, since each lane has its own
+region map lookup, LLR table lookup and histogram decode. A bank places 16
+cells in each output word, so ``LANES`` must divide 16, and the
+requirements accept 8 to 16. Only 8 and 16 are therefore legal.
+
+At 16 lanes the eight banks give 8 x 16 = 128 cells per cycle, which fills
+one 512-bit output word per cycle and uses the full rate of the output
+port. A slot of 36,864 cells is then emitted in 36,864 / 128 = 288 cycles,
+or 271 ns. At 8 lanes a bank needs two cycles per output word, and a slot
+takes 576 cycles. The delivered value is planned at 16 and reported in
+``ID`` (CHARR-LLR Interface Specification, section 6.2). The count is
+settled by the first synthesis. Of 16 and 8, the value whose bank comes
+nearest the planned 24,000 cells is kept.
+
+2 Data organization
+===================
+
+2.1 Beats and banks
+-------------------
+
+The tag of a beat names its slot, plane and beat index, as given in the
+CHARR-LLR Interface Specification, section 3.1. A plane of a slot is
+36,864 / 64 = 576 beats. Beat ``k`` goes to bank ``k mod 8`` (tag bits
+2:0), where it is local word ``k div 8``. Each bank therefore holds 576 /
+8 = 72 words per plane and 5 x 72 = 360 words per slot, which is the count
+at which it reports the slot full. The crossbar passes the bank the slot,
+the plane and the local word (``in_slot``, ``in_plane``, ``in_word``) in
+place of the tag.
+
+2.2 Memories and address map
+----------------------------
+
+The memories of one bank are listed below.
+
+===================== =========== ============================= ============
+Memory                Size        Contents                      Words used
+===================== =========== ============================= ============
+``fakeram_256x64``    5 macros    One read plane of all three   216 of 256
+                                  slots, 64 cells per word
+``fakeram7_128x64``   1 macro     LLR tables of 64 dies         128 of 128
+Region maps           480 bits    Three page types, 32 entries  flip-flops
+                                  of 5 bits
+Active map and table  288 bits    Copies used by the running    flip-flops
+                                  emission
+===================== =========== ============================= ============
+
+A beat is written to its plane's macro at address ``72*slot + word``, so
+the three slots take addresses 0 to 215 and 40 words stay unused. Each die
+has two table words of sixteen 4-bit entries, at addresses ``2*die`` and
+``2*die+1``. The macros are reached only through the wrappers
+``sram_256x64`` and ``sram_128x64``, which also gate each macro's clock
+with its chip enable. The kit's simulation models of these macros are not
+usable (one ORs each write into the old data and the other is empty), so
+the project carries its own.
+
+Table and map writes are broadcast to all eight banks. The table macro has
+no write mask and the register port carries 32 bits, so a bank keeps the
+last low half it received and writes the whole 64-bit word when the high
+half arrives. At the start of an emission each bank reads the die's two
+table words and copies them, with the region map of the slot's page type,
+into the active registers (32 x 5 + 32 x 4 = 288 bits). Configuration
+writes may therefore arrive at any time and take effect from the next
+emission. The configuration broadcast must reach the banks no later than a
+start command sent at the same acknowledge, so that a write acknowledged
+before an ``EMIT`` is in force for it. A table write that reaches the
+macro in one of the two cycles in which a start reads it waits in a
+one-entry register and is written in the next free cycle.
+
+2.3 Output order
+----------------
+
+Output word ``w`` takes 16 cells from each bank. Bank ``b`` fills lanes
+``16b`` to ``16b+15`` with segment ``w mod 4`` of its local word ``w div
+4``, so each bank reads a word from its plane macros once and emits it
+over four cycles. The resulting cell order is part of the decoder
+interface and is given in the CHARR-LLR Interface Specification, section
+5.2. At 8 lanes each bank sends half a segment per cycle and the gather
+joins two cycles into one word, so the word format does not change.
+
+3 Operation
+===========
+
+3.1 Ingress and crossbar
+------------------------
+
+Each channel input is captured in a two-entry skid register at the south
+edge, so ``chN_ready`` comes straight from a register. When a beat reaches
+the head of its channel's register, its tag is checked against the drop
+rules of the CHARR-LLR Interface Specification, section 3.2, and a beat
+that fails them is dropped there and counted in ``ERROR_COUNT``.
+
+For each bank, a round-robin arbiter chooses one of the channels whose
+head beat is addressed to that bank, and the 8:1 selection is made in the
+south strip below the bank's column. A beat for a north-row bank is
+registered once more in the channel between the rows. A bank accepts one
+beat per cycle, so the eight channels can deliver at most eight beats per
+cycle in total.
+
+A bank writes beats into its plane macros from a small write buffer in any
+cycle in which the emission does not read the macro. An emission reads all
+five plane macros together, once per local word, which is one cycle in
+four at 16 lanes. A bank lowers ``in_ready`` when its buffer could not
+absorb the beats already chosen for it, allowing for the register delay of
+the ready (CHARR-LLR Interface Specification, section 8.1). Duplicate
+beats are not detected.
+
+A slot is 5 x 576 = 2,880 beats, or 360 per bank. Each bank also spends 72
+cycles per slot on emission reads, in which it cannot write. With the
+crossbar evenly loaded, the sustained rate is therefore at most one slot
+per 360 + 72 = 432 cycles. The block emits a slot in 288 cycles, but the
+sustained rate is set by ingress.
+
+3.2 Slot sequence
+-----------------
+
+The slot states and the outcome of each command in each state are given in
+the CHARR-LLR Interface Specification, section 4. The sequencer in the
+west strip carries them out as follows.
+
+``SLOT_OPEN`` is accepted only for a FREE slot, and is refused as NOT_FREE
+otherwise. The sequencer records the die, page type and codeword id, sends
+a clear command for the slot to all banks, and acknowledges once each bank
+has cleared its word count for the slot. Each bank counts the words that
+it writes for each slot and raises ``slot_full[s]`` at 360. The sequencer
+marks a slot COMPLETE when all eight banks report it full. Because a bank
+counts a word only when it is written, beats still in flight are covered
+by the same rule.
+
+``EMIT`` is accepted only for a COMPLETE slot while no slot is EMITTING,
+and the slot then becomes EMITTING. The emission ends, and the slot
+becomes FREE, only when all of the following have happened:
+
+- the decoder has taken the last LLR word of the slot, which leaves the
+  output buffer empty
+- the eight histograms have been read out and reduced
+- the entry of the die in the proposal table has been written
+
+An ``EMIT`` is refused as BUSY until then. Every emission therefore starts
+with an empty output buffer, which the latency of section 3.3 relies on.
+With ``llr_ready`` held high the last word is taken at cycle 8 + 287 =
+295, and the histogram readout of 32 cycles and the valley finder's scan
+follow it.
+
+``SLOT_ABORT`` moves an OPEN or COMPLETE slot to ABORTING and is refused
+as IN_EMISSION for an EMITTING slot. From the abort on, beats of the slot
+are dropped at the channel heads and counted, like any beat of a slot that
+is not OPEN. The sequencer then watches the slot fields of the crossbar
+registers. When none of them holds a beat of the slot, it sends a clear
+command, on which each bank drops the beats of that slot still in its
+write buffer, sets the slot's count to zero and clears ``slot_full`` for
+it. The slot becomes FREE within 64 cycles of the abort. A beat accepted
+before an abort is thus never counted toward a later use of the slot.
+
+3.3 Emission pipeline and latency
+---------------------------------
+
+The sequencer broadcasts a start command with the slot, page type and die,
+and all banks run the same pipeline from it in lockstep. The first word
+therefore reaches the output at the same cycle from each bank. The planned
+schedule is given below. Cycle 0 is the cycle in which ``reg_ack`` accepts
+the ``EMIT``, and each row names the register whose output is valid in
+that cycle.
+
+===== =========================== ========================== ============
+Cycle Register                    Logic in the cycle before  Placed in
+===== =========================== ========================== ============
+0     start register              acceptance                 west strip
+1     start broadcast register    wire                       top
+2     bank command port register  wire                       bank
+3     macro outputs (``rd_out``)  plane and table word 0     bank
+                                  reads
+4     plane word register, table  table word 1 read          bank
+      word 0 register
+5     region register, table      lane-group select, region  bank
+      register complete           map lookup
+6     bank output register        LLR table lookup           bank
+7     gather register             wire                       between rows
+                                                             or north
+                                                             strip
+8     output buffer head,         wire                       north strip
+      ``llr_valid`` high
+===== =========================== ========================== ============
+
+The budget adds up as two cycles to reach the banks, two for the macro
+read and its capture, one each for the region and LLR lookups, and two to
+gather the word at the north edge, eight cycles in all. Against the limit
+of 10 cycles this leaves two cycles, which can absorb an extra register in
+the broadcast or the gather if placement calls for one. At 8 lanes the
+gather joins two cycles and the first word is planned at cycle 9.
+
+Each plane macro is read once per local word, and the data are captured in
+a 5 x 64-bit plane word register in the following cycle. The lane-group
+select works from this register, so the macro is free for ingress writes
+in three cycles of four (seven of eight at 8 lanes), and a write can never
+change a word that is still being emitted. The two lookups between the
+plane word register and the bank output register are sixteen 32-way
+selections each, and each has a cycle to itself. From the command port to
+its output register a bank takes the 5 cycles of the CHARR-LLR Interface
+Specification, section 8.3.
+
+3.4 Output flow control
+-----------------------
+
+The output buffer in the north strip has four entries of 528 bits (512
+bits of LLRs and the 16-bit tag). ``llr_ready`` only pops the buffer and
+does not stop the pipeline directly. The pipeline is stopped by a hold
+derived from the buffer's credit, which is its free entries less the words
+that are already past the point where the hold acts. Every emission starts
+with an empty buffer (section 3.2), so the first words of a slot always
+find room and ``llr_valid`` rises at cycle 8 whether or not the decoder is
+ready.
+
+The hold is registered in the north strip and again at each bank's
+``emit_hold`` port, and the bank's emission stages act on the port
+register. The gather registers in the top act on a copy of the north strip
+register delayed by one more register. All emission stages in the banks
+and in the top therefore freeze and resume at the same clock edge, and no
+word is lost or repeated. A macro read whose data would arrive in a frozen
+cycle is issued again once the hold clears, and the plane word register
+loads only in cycles that are not frozen. This includes the two table
+reads of an emission start. With ``llr_ready`` held high the buffer holds
+at most one word and the output runs at one word per cycle.
+
+3.5 Histogram and valley finder
+-------------------------------
+
+The histogram branch leaves the pipeline at the region register and does
+not lengthen the LLR path. In each bank it decodes each lane's region into
+32 one-hot bits, counts the ``LANES`` bits of each bin, and adds the count
+into a 13-bit bin counter. A bank sees 36,864 / 8 = 4,608 cells per slot,
+which 13 bits hold. When the last word has passed the branch, the banks
+send their 32 bins on ``hist_count`` in 32 cycles, in lockstep and without
+regard to the hold. The top adds the eight streams into 16-bit bins, which
+hold the 36,864 cells of a slot, and keeps them readable in ``HISTOGRAM``.
+
+At the start of the readout the valley finder takes a copy of the die and
+page type of the slot. It then scans the 32 bins for each enabled window
+of that page type and writes the offsets into the die's entry of the
+64-entry proposal table. The windows, the tie rule and the offset format
+are given in the CHARR-LLR Interface Specification, section 5.4. The slot
+stays EMITTING until this write is done. The finder works only from its
+copy, so a change to the slot registers cannot redirect the write.
+
+3.6 Reset, scan and clock gating
+--------------------------------
+
+``rst_n`` is synchronized in two stages in the west strip. The
+synchronized reset is distributed to the top's logic and reaches each bank
+through two more registers, so the banks enter and leave reset two cycles
+after the top. Each ready and acknowledge output, and ``llr_valid``, is
+its register ANDed with the inverse of the synchronized reset. It falls in
+the first cycle of reset and rises only once all banks are out of reset,
+so no port accepts a transfer while the logic behind it is still in reset.
+The timing seen at the ports is given in the CHARR-LLR Interface
+Specification, section 7.
+
+The design is full scan with the kit's scan flip-flops. These have no
+asynchronous reset, so every flip-flop has either a synchronous reset or
+none. Each bank has two chains. The top has sixteen, and top chain
+``2b+j`` passes through a segment of flip-flops in the top and then
+through chain ``j`` of bank ``b``. In ``shift`` the clock runs at 100 MHz,
+``scan_en`` opens every clock gate, and the macros' chip enables are held
+low so that shifting cannot disturb their contents.
+
+Registers are clock-gated by group, as follows:
+
+- each bank port group and each crossbar and gather pipeline register, by
+  its valid
+- the lane pipeline, the histogram counters, the region maps and the
+  active table register in each bank
+- the channel skid registers, the output buffer entries and the proposal
+  entries in the top
+- each macro, by its chip enable
+
+With no traffic only the clock tree up to the gates and the valid
+flip-flops toggle. The idle limit compares the standard-cell power of the
+idle run, clock trees included and macros left out, with the standard-cell
+power of the sustained workload, each summed over the top and all eight
+banks. The ratio must be at most 15%.
+
+4 Floorplan
+===========
+
+4.1 Bank outline
+----------------
+
+The bank outline is sized for a utilization of 54% at the floorplan,
+counted as standard-cell and macro area over the core area. The macro
+areas are as follows.
+
+===================== ================ ============ ========== ============
+Macro                 Size (um)        Area (um2)   Per bank   Area (um2)
+===================== ================ ============ ========== ============
+``fakeram_256x64``    16.72 x 42.0     702.2        5          3,511.2
+``fakeram7_128x64``   16.72 x 21.6     361.2        1          361.2
+Total                                                          3,872.4
+===================== ================ ============ ========== ============
+
+With an estimated average of 0.125 um2 per standard cell, the 24,000 cells
+take 3,000 um2. Cells and macros together are 6,872 um2, and at 54% the
+core must be 6,872 / 0.54 = 12,727 um2. The outline is planned at 86 x 148
+um (12,728 um2). The height comes from the west macro column, whose three
+plane macros stack to 3 x 42.0 = 126 um, leaving room for the pin rows and
+the halos above and below. Between the two macro columns, 86 - 2 x 16.72 =
+52.6 um of width is left for the datapath. The outline is recomputed from
+the synthesized area, and the measured utilization is recorded in the run
+records.
+
+The macros stand in two columns against the core's west and east edges.
+Their signal pins lie on their west edges, so the three plane macros of
+the west column are mirrored to face the datapath in the middle, and the
+east column (two plane macros and the table macro) keeps its pins facing
+west without mirroring. The pin sides of the bank are listed below.
+
+======== ===================================================== ==========
+Edge     Ports                                                 Pins
+======== ===================================================== ==========
+south    ``in_``, ``cmd_``, ``cfg_``, ``slot_full``,           142
+         ``clk`` (middle), ``rst_n``, scan
+north    ``emit_hold``, ``llr_``, ``hist_``                    80
+======== ===================================================== ==========
+
+The 142 south pins on 86 um leave about 0.6 um per pin, and the north pins
+more than 1 um. The bank routes on M1 to M5, which leaves M6 and M7 over
+it free for the top.
+
+4.2 Top outline
+---------------
+
+The banks stand in two rows of four in orientation R0. Column ``c`` holds
+bank ``2c`` in the south row and bank ``2c+1`` in the north row, so the
+LLR outputs of column ``c`` reach the north edge directly above it and
+``llr_data[128c+127:128c]`` runs in lane order from west to east. No gap
+between banks is wider than 12 um. The bank array is therefore
+
+- 4 x 86 + 3 x 12 = 380 um wide, and
+- 2 x 148 + 12 = 308 um tall.
+
+The logic of the top stands in three strips around the array. The west
+strip holds the register port, the register file, the sequencer and the
+reset synchronizer. The south strip holds the channel skid registers, the
+arbiters and the crossbar. The north strip holds the gather registers of
+the north row, the output buffer, the histogram reduction, the valley
+finder and the proposal table. The channel between the rows holds only the
+crossbar registers for the north row and the gather registers of the south
+row.
+
+A west strip of 15 um gives a width of 395 um, and the 1.2:1 outline then
+needs a height of 395 / 1.2 = 329 um, rounded to 330 um. This leaves 22 um
+for the south and north strips together. The strips cover 395 x 330 - 380
+x 308 = 13,310 um2, while the top's 17,000 cells take about 2,125 um2 at
+0.125 um2 each. The strips are thus planned at about 16% density, which
+leaves room for the buffering of the crossbar and gather wires. Each
+channel's head beat (64 data bits and 12 bits of slot, plane and local
+word) runs the full width of the array to the eight selections, more than
+600 horizontal wires in all. These are planned on M6 over the south row,
+since the south strip alone does not have the tracks for them.
+
+The top-level pins by edge are listed below.
+
+======== ============================================== ======== ==========
+Edge     Ports                                          Pins     um per pin
+======== ============================================== ======== ==========
+south    ``chN_`` in channel order from the west        656      0.60
+north    ``llr_`` in lane order from the west           530      0.75
+west     ``reg_``, ``clk`` (middle), ``rst_n``          85       3.9
+east     ``scan_en``, ``scan_in``, ``scan_out``         33       10
+======== ============================================== ======== ==========
+
+The top routes on M1 to M7. Top-level wires cross the banks on M6 and M7.
+
+5 Power grid
+============
+
+5.1 Structure
+-------------
+
+Each bank has M1 and M2 rails along its cell rows and vertical M5 straps
+over the whole outline, and the M5 straps are its supply pins. Every macro
+has its own connection from its M4 supply stripes up to the M5 straps that
+cross it, so that no macro draws its current through the cell rails. The
+top adds horizontal M6 and vertical M7 straps over the whole die, and
+joins M6 to the M5 straps of each bank wherever they cross.
+
+The pitch and offset of the M6 straps over a bank are part of the bank
+interface. The drop analysis of the bank is fed only at the crossings of
+its M5 straps with those M6 straps. The strap metal between a crossing and
+the load is then in the bank analysis alone, and no piece of strap falls
+between the two analyses. The top is fed where an assumed chip-level M8
+grid of 25 um pitch crosses its M7 straps. Across the 330 um height that
+grid gives about 13 horizontal M8 lines.
+
+5.2 Drop budget
+---------------
+
+The static drop of 2.5% per rail is shared between the levels, since their
+drops add. A bank may drop 1.0% from the M6 crossings to its cells and
+macros, and the top 1.5% from the M8 feed points to the crossings. Both
+analyses assume the macro power given below.
+
+===================== ============== ========== ==============
+Macro                 Power when     Per bank   Per bank
+                      active (mW)               (mW)
+===================== ============== ========== ==============
+``fakeram_256x64``    3.0            5          15.0
+``fakeram7_128x64``   1.5            1          1.5
+Total                                           16.5
+===================== ============== ========== ==============
+
+All macros are taken as active at once, which gives 8 x 16.5 = 132 mW of
+macro power for the block. In the top's analysis each bank is a load of
+16.5 mW plus its standard-cell power under the sustained workload, placed
+at the M5 and M6 crossings over it. Until the first power-grid analysis
+has run, this loading is planned and unchecked. The drop figures of both
+levels are in the run records, and their sum is judged against 2.5%.
+
+6 Clocking
+==========
+
+The block has one clock, ``clk``, at 1.0625 GHz in ``func`` and 100 MHz in
+``shift``. It enters at the middle of the west edge. A trunk runs to the
+centre of the die and feeds an H-tree to the eight bank clock pins, which
+lie at the middle of each bank's south edge, and to the three strips. Each
+bank builds its own tree when it is hardened. The tree to the registers of
+the top is delayed to match the insertion delay that the bank timing views
+report, so that the registers at both ends of a bank port see the same
+clock. Skew at the registers of the top-level and bank port is checked in
+flat timing.
+
+7 Timing targets and budgets
+============================
+
+7.1 Targets
+-----------
+
+Timing is signed off at SS, 0.63 V and 100 C with 5% OCV, and hold is
+checked at FF as well. The targets are listed below.
+
+=========================================== ===============================
+Target                                      Value
+=========================================== ===============================
+Period in ``func``                          941 ps (1.0625 GHz)
+Period in ``shift``                         10 ns (100 MHz)
+Setup and hold uncertainty                  28 ps and 10 ps
+Channel ingress delay, in and out           470 ps
+LLR output delay, in and out                376 ps
+Register port delay, in and out             518 ps
+Scan ports in ``shift``, in and out         4 ns
+Bank utilization at the floorplan           54%
+Plain channel between partitions            at most 12 um
+SLVT cells                                  at most 35% of cells
+Static IR drop per rail                     at most 2.5% (1.0% bank,
+                                            1.5% top)
+Idle standard-cell power                    at most 15% of the workload's
+=========================================== ===============================
+
+Each ready signal takes the figure of its interface. ``rst_n`` is
+asynchronous and is bounded to one period into its synchronizer. Hold is
+not checked on it, because an arrival near the clock edge only moves the
+reset by one cycle, which the synchronizer absorbs.
+
+7.2 Port budgets
+----------------
+
+The top-level budgets leave the following time inside the block, after the
+external delay and the 28 ps setup uncertainty.
+
+============================== =========================================
+Path                           Time inside the block
+============================== =========================================
+Channel input to skid register 941 - 470 - 28 = 443 ps
+Output buffer to ``llr_data``  941 - 376 - 28 = 537 ps
+Register port, in and out      941 - 518 - 28 = 395 ps
+============================== =========================================
+
+Each bank port is a register with no logic between the pin and the
+flip-flop, so the two levels can be budgeted apart. The top's part of
+every crossing starts at 60% of the period, 565 ps, written at the bank as
+its input and output delay. The bank then keeps 941 - 565 - 28 = 348 ps,
+which a path from a pin to a register needs only a small part of. The
+longest planned crossings are the start broadcast to the farthest bank and
+each channel's beat to the farthest column, both over 300 um. The final
+figures follow from the top's placement and are written into the bank's
+sign-off configuration.
+
+8 Verification
+==============
+
+A transaction-level reference model is written from the CHARR-LLR
+Interface Specification before the RTL. It generates the stimulus and the
+expected words, tags, histograms, proposals and command outcomes that the
+testbench reads. The self-checking testbench drives the eight channel
+ports, the register port and ``llr_ready`` of ``charr_llr``. It prints two
+figures that the limits judge:
+
+- ``slot_cycles``, the cycle of the last LLR word of a slot less that of
+  its first, plus 16 / ``LANES``, at most 288
+- ``emit_latency``, the worst count over all emissions from the accepting
+  ``reg_ack`` to the first ``llr_valid``, at most 10
+
+The testbench runs, selected by ``+test=NAME``, are listed below. Each
+checks every output word and tag against the model.
+
+================ ==========================================================
+Run              Contents
+================ ==========================================================
+``workload``     Sustained traffic on every channel, slots filled and
+                 emitted back to back with the decoder always ready. Gives
+                 both figures and the activity for power.
+``idle``         Clock running with no traffic after configuration.
+``overlap``      Ingress writes to every plane macro between the reads of
+                 one word during an emission.
+``stall``        ``llr_ready`` low for one cycle, every other cycle and
+                 for long stretches, with holds starting in every phase of
+                 a word and in cycles 2 to 4 of a start.
+``late_ready``   ``llr_ready`` low from before the ``EMIT``, with the
+                 latency measured.
+``commands``     Every command in every slot state, a slot one beat short
+                 and then aborted, an ``EMIT`` while the previous slot's
+                 last words wait in the buffer, an abort at once followed
+                 by a reopen under contention, and a proposal read as the
+                 slot turns FREE.
+``reset``        Reset in mid-traffic and mid-emission, a beat offered in
+                 every cycle around reset entry, and an access in the first
+                 cycle after reset.
+``config``       Table halves in both orders, and table and map writes in
+                 the start cycles of an emission of that die and page type.
+``collide``      Every channel sending to one bank, other collision
+                 patterns, and error beats.
+``valley``       Windows with ties, ``lo`` over ``hi`` and disabled.
+================ ==========================================================
+
+Sign-off runs the testbench on the RTL and the netlists, with coverage
+and mutants, and runs ``llr_bank`` before the top. The project's own
+scripts cover what the sign-off command does not measure: flat timing
+across both levels with extracted parasitics, a scan shift simulation
+through every chain, a short four-state simulation after reset in which
+no control output is unknown, skew at the port registers, bank
+utilization, channel width, SLVT share, idle power against the workload,
+the sum of the static drops of the two levels, and the floorplan targets
+of section 4. Measured figures are in the run
+records, and figures in this document are planned or estimated unless it
+says otherwise.
