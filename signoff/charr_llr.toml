@@ -1,0 +1,44 @@
+# ==============================================================================
+# charr_llr.toml - top-level sign-off configuration
+# ==============================================================================
+
+include = "signoff/charr_llr.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/charr_llr/synth.v"
+def   = "build/charr_llr/final.def"
+gds   = "build/charr_llr/final.gds"
+
+# Functional and scan shift modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/charr_llr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/charr_llr.shift.sdc"]
+
+# SRAM macros inside the bank partitions
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+# Bank partition views from its own build
+[[macro]]
+name = "llr_bank"
+lef  = "build/llr_bank/views/llr_bank.lef"
+gds  = "build/llr_bank/final.gds"
+lib  = { slow = "build/llr_bank/views/llr_bank_SS.lib", typical = "build/llr_bank/views/llr_bank_TT.lib", fast = "build/llr_bank/views/llr_bank_FF.lib" }
+
+# Scan chains are stitched in the layout flow
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chained after placement"
