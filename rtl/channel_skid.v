@@ -1,95 +1,182 @@
 // ============================================================================
-// channel_skid.v - channel input register and head check
+// channel_skid.v - channel input buffer and head check
 // ============================================================================
 
 module channel_skid (
   input  wire        clk,
   input  wire        reset_n,
-  input  wire        port_reset_n,
   input  wire        scan_en,
 
   input  wire        in_valid,
   input  wire [63:0] in_data,
-  // Tag bit 10 is reserved and not read
-  /* verilator lint_off UNUSEDSIGNAL */
   input  wire [15:0] in_tag,
-  /* verilator lint_on UNUSEDSIGNAL */
   output wire        in_ready,
 
-  input  wire [2:0]  slot_open_next,
-  output wire [7:0]  head_request,
+  input  wire [2:0]  slot_open,
+  input  wire        taken,
+  output reg  [7:0]  head_request,
+  output reg  [7:0]  second_request,
   output wire [75:0] head_beat,
-  input  wire        head_grant,
   output reg         drop
 );
 
-  // Entry layout: bad, bank, slot, plane, local word, data
+  // Head layout: bad, bank, slot, plane, local word, data
   localparam WIDTH = 80;
 
   reg              ready_q;
-  reg  [2:0]       slot_open_q;
+  reg  [1:0]       write_pointer;
+  reg  [1:0]       read_pointer;
+  reg  [1:0]       count;
   reg              head_valid;
-  reg              spare_valid;
   reg  [WIDTH-1:0] head_entry;
-  reg  [WIDTH-1:0] spare_entry;
 
-  wire             tag_bad;
-  wire [WIDTH-1:0] incoming;
+  reg  [79:0]      oldest;
+  reg  [15:0]      next_tag;
+  reg  [7:0]       head_request_next;
+  reg  [7:0]       second_request_next;
+
+  wire [239:0]     buffer;
   wire             push;
-  wire             head_bad;
-  wire [1:0]       head_slot;
-  wire [2:0]       head_bank;
-  wire [3:0]       open_slots;
-  wire             head_keep;
   wire             head_drop;
   wire             pop;
   wire             head_load;
-  wire             spare_load;
-  wire             spare_valid_next;
+  wire [1:0]       read_next;
+  wire [1:0]       count_next;
+  wire [WIDTH-1:0] decoded;
+  wire [5:0]       next_header;
   wire             head_clk;
-  wire             spare_clk;
 
-  // Static checks at entry
-  assign tag_bad = (in_tag[15:14] == 2'd3) | (in_tag[13:11] > 3'd4) | (in_tag[9:0] > 10'd575);
-  assign incoming = {tag_bad, in_tag[2:0], in_tag[15:14], in_tag[13:11], in_tag[9:3], in_data};
+  genvar i;
 
-  assign in_ready = ready_q & port_reset_n;
+  // ==========================================================================
+  // Input buffer
+  // ==========================================================================
+
+  // Three entries, written straight from the port. With the grant one
+  // register away, a beat spends three cycles here at the full rate, and the
+  // ready is registered, so three entries keep one beat per cycle.
+  assign in_ready = ready_q & reset_n;
   assign push = in_valid & in_ready;
 
-  // Head check
-  assign head_bad = head_entry[79];
-  assign head_bank = head_entry[78:76];
-  assign head_slot = head_entry[75:74];
-  assign open_slots = {1'b0, slot_open_q};
-  assign head_keep = head_valid & ~head_bad & open_slots[head_slot];
-  assign head_drop = head_valid & ~head_keep;
-  assign head_request = {8{head_keep}} & (8'd1 << head_bank);
-  assign head_beat = head_entry[75:0];
+  generate
+    for (i = 0; i < 3; i = i + 1) begin : g_entry
+      wire        entry_clk;
+      reg  [79:0] entry;
 
-  assign pop = head_drop | head_grant;
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (push & (write_pointer == i)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
 
-  // Two-entry queue with the head always in head_entry
-  assign head_load = (~head_valid & push) | (pop & (spare_valid | push));
-  assign spare_load = head_valid & ~pop & push;
-  assign spare_valid_next = (spare_valid & ~pop) | spare_load;
+      always @(posedge entry_clk) begin
+        entry <= {in_tag, in_data};
+      end
 
-  always @(posedge clk) begin
-    if (!reset_n) begin
-      head_valid  <= 1'b0;
-      spare_valid <= 1'b0;
-      ready_q     <= 1'b0;
-      slot_open_q <= 3'b000;
-      drop        <= 1'b0;
-    end else begin
-      head_valid  <= spare_valid | push | (head_valid & ~pop);
-      spare_valid <= spare_valid_next;
-      ready_q     <= ~spare_valid_next;
-      slot_open_q <= slot_open_next;
-      drop        <= head_drop;
+      assign buffer[80*i +: 80] = entry;
+    end
+  endgenerate
+
+  assign read_next = (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
+
+  always @(*) begin
+    case (read_pointer)
+      2'd0:    oldest = buffer[79:0];
+      2'd1:    oldest = buffer[159:80];
+      default: oldest = buffer[239:160];
+    endcase
+    case (read_next)
+      2'd0:    next_tag = buffer[79:64];
+      2'd1:    next_tag = buffer[159:144];
+      default: next_tag = buffer[239:224];
+    endcase
+  end
+
+  // ==========================================================================
+  // Head
+  // ==========================================================================
+
+  // A granted head leaves in the cycle after the grant, while the arbiters
+  // already look at the second request. A head without a request is dropped.
+  assign head_drop = head_valid & ~taken & ~(|head_request);
+  assign pop = taken | head_drop;
+  assign head_load = (~head_valid | pop) & (count != 2'd0);
+  assign count_next = count + {1'b0, push} - {1'b0, head_load};
+
+  // Tag bit 10 is reserved and not read
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic tag_bad(input [15:0] tag);
+    begin
+      tag_bad = (tag[15:14] == 2'd3) | (tag[13:11] > 3'd4) | (tag[9:0] > 10'd575);
+    end
+  endfunction
+
+  function automatic [15:0] decode(input [15:0] tag);
+    begin
+      decode = {tag_bad(tag), tag[2:0], tag[15:14], tag[13:11], tag[9:3]};
+    end
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Bank one-hot, empty for a bad beat or a slot that is not open
+  function automatic [7:0] request(input [5:0] header, input [2:0] open);
+    reg [3:0] open_slots;
+    begin
+      open_slots = {1'b0, open};
+      request = (~header[5] & open_slots[header[1:0]]) ? (8'd1 << header[4:2]) : 8'd0;
+    end
+  endfunction
+
+  assign decoded = {decode(oldest[79:64]), oldest[63:0]};
+  assign next_header = {tag_bad(next_tag), next_tag[2:0], next_tag[15:14]};
+
+  // Requests of the head and of the oldest waiting beat after this edge. A
+  // beat written in this cycle gets its request one cycle later.
+  always @(*) begin
+    head_request_next = 8'd0;
+    if (head_load) begin
+      head_request_next = request(decoded[79:74], slot_open);
+    end else if (head_valid && !pop) begin
+      head_request_next = request(head_entry[79:74], slot_open);
+    end
+
+    second_request_next = 8'd0;
+    if (head_load) begin
+      if (count == 2'd2 || count == 2'd3) begin
+        second_request_next = request(next_header, slot_open);
+      end
+    end else if (count != 2'd0) begin
+      second_request_next = request(decoded[79:74], slot_open);
     end
   end
 
-  // Entry registers
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer  <= 2'd0;
+      read_pointer   <= 2'd0;
+      count          <= 2'd0;
+      head_valid     <= 1'b0;
+      head_request   <= 8'd0;
+      second_request <= 8'd0;
+      ready_q        <= 1'b0;
+      drop           <= 1'b0;
+    end else begin
+      if (push) begin
+        write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
+      end
+      if (head_load) begin
+        read_pointer <= read_next;
+      end
+      count          <= count_next;
+      head_valid     <= head_load | (head_valid & ~pop);
+      head_request   <= head_request_next;
+      second_request <= second_request_next;
+      ready_q        <= (count_next != 2'd3);
+      drop           <= head_drop;
+    end
+  end
+
   clock_gate u_head_gate (
     .clk         (clk),
     .enable      (head_load),
@@ -97,19 +184,10 @@ module channel_skid (
     .gated_clk   (head_clk)
   );
 
-  clock_gate u_spare_gate (
-    .clk         (clk),
-    .enable      (spare_load),
-    .test_enable (scan_en),
-    .gated_clk   (spare_clk)
-  );
-
   always @(posedge head_clk) begin
-    head_entry <= spare_valid ? spare_entry : incoming;
+    head_entry <= decoded;
   end
 
-  always @(posedge spare_clk) begin
-    spare_entry <= incoming;
-  end
+  assign head_beat = head_entry[75:0];
 
 endmodule

@@ -58,11 +58,13 @@ module charr_llr (
   // Signals
   // ==========================================================================
 
+  wire         reset_n_first;
   wire         reset_n_sync;
+  reg          reset_release;
   reg  [7:0]   bank_reset_n;
-  reg          reset_n_delay;
+  reg  [7:0]   channel_reset_n;
+  reg          crossbar_reset_n;
   reg          west_reset_n;
-  reg          south_reset_n;
   reg          north_reset_n;
 
   wire [7:0]   ch_valid;
@@ -71,8 +73,9 @@ module charr_llr (
   wire [7:0]   ch_ready;
 
   wire [63:0]  head_request;
+  wire [63:0]  second_request;
   wire [607:0] head_beat;
-  wire [7:0]   head_grant;
+  wire [7:0]   taken;
   wire [7:0]   drop;
   wire [63:0]  grant;
   wire [7:0]   xbar_valid;
@@ -93,7 +96,7 @@ module charr_llr (
   wire [2:0]   command_outcome;
   wire [95:0]  slot_status;
   wire [2:0]   emit_status;
-  wire [2:0]   slot_open_next;
+  wire [2:0]   slot_open;
 
   wire         stage_valid;
   wire         stage_op;
@@ -146,18 +149,23 @@ module charr_llr (
   reset_sync u_reset_sync (
     .clk           (clk),
     .reset_n_async (rst_n),
+    .reset_n_first (reset_n_first),
     .reset_n       (reset_n_sync)
   );
 
-  // The banks take the reset through this register and their own port
-  // register. The top's logic waits the same two registers, so every part
-  // leaves reset at the same edge and the ports open one cycle later.
+  // Each port group has its own reset register, placed at the port, which
+  // resets the logic behind the port and gates its ready or valid. These
+  // registers sample the first synchronizer stage, so they enter reset with
+  // the synchronized reset. They leave it only with reset_release, at the
+  // edge at which the banks leave reset through bank_reset_n and their own
+  // port register, and the first stage has then been settled for two cycles.
   always @(posedge clk) begin
-    bank_reset_n  <= {8{reset_n_sync}};
-    reset_n_delay <= reset_n_sync;
-    west_reset_n  <= reset_n_delay;
-    south_reset_n <= reset_n_delay;
-    north_reset_n <= reset_n_delay;
+    bank_reset_n     <= {8{reset_n_sync}};
+    reset_release    <= reset_n_sync;
+    channel_reset_n  <= {8{reset_n_first & reset_release}};
+    crossbar_reset_n <= reset_n_first & reset_release;
+    west_reset_n     <= reset_n_first & reset_release;
+    north_reset_n    <= reset_n_first & reset_release;
   end
 
   // ==========================================================================
@@ -186,49 +194,53 @@ module charr_llr (
     for (c = 0; c < 8; c = c + 1) begin : g_channel
       channel_skid u_skid (
         .clk            (clk),
-        .reset_n        (south_reset_n),
-        .port_reset_n   (reset_n_sync),
+        .reset_n        (channel_reset_n[c]),
         .scan_en        (scan_en),
         .in_valid       (ch_valid[c]),
         .in_data        (ch_data[64*c +: 64]),
         .in_tag         (ch_tag[16*c +: 16]),
         .in_ready       (ch_ready[c]),
-        .slot_open_next (slot_open_next),
+        .slot_open      (slot_open),
+        .taken          (taken[c]),
         .head_request   (head_request[8*c +: 8]),
+        .second_request (second_request[8*c +: 8]),
         .head_beat      (head_beat[76*c +: 76]),
-        .head_grant     (head_grant[c]),
         .drop           (drop[c])
       );
 
-      // A head asks one bank only, so at most one grant bit is set
-      assign head_grant[c] = grant[c] | grant[8+c] | grant[16+c] | grant[24+c] | grant[32+c] | grant[40+c] | grant[48+c] | grant[56+c];
+      // A beat asks one bank only, so at most one grant bit is set
+      assign taken[c] = grant[c] | grant[8+c] | grant[16+c] | grant[24+c] | grant[32+c] | grant[40+c] | grant[48+c] | grant[56+c];
     end
   endgenerate
 
   genvar b;
   generate
     for (b = 0; b < 8; b = b + 1) begin : g_crossbar
-      wire [7:0] request;
+      wire [7:0] head_asks;
+      wire [7:0] second_asks;
 
-      assign request = {head_request[56+b], head_request[48+b], head_request[40+b], head_request[32+b], head_request[24+b], head_request[16+b], head_request[8+b], head_request[b]};
+      assign head_asks = {head_request[56+b], head_request[48+b], head_request[40+b], head_request[32+b], head_request[24+b], head_request[16+b], head_request[8+b], head_request[b]};
+      assign second_asks = {second_request[56+b], second_request[48+b], second_request[40+b], second_request[32+b], second_request[24+b], second_request[16+b], second_request[8+b], second_request[b]};
 
       crossbar_arbiter u_arbiter (
-        .clk        (clk),
-        .reset_n    (south_reset_n),
-        .scan_en    (scan_en),
-        .request    (request),
-        .beats      (head_beat),
-        .bank_ready (bank_in_ready[b]),
-        .grant      (grant[8*b +: 8]),
-        .out_valid  (xbar_valid[b]),
-        .out_beat   (xbar_beat[76*b +: 76])
+        .clk            (clk),
+        .reset_n        (crossbar_reset_n),
+        .scan_en        (scan_en),
+        .head_request   (head_asks),
+        .second_request (second_asks),
+        .taken          (taken),
+        .beats          (head_beat),
+        .bank_ready     (bank_in_ready[b]),
+        .grant          (grant[8*b +: 8]),
+        .out_valid      (xbar_valid[b]),
+        .out_beat       (xbar_beat[76*b +: 76])
       );
 
       // North-row banks get one more register between the rows
       if (b % 2 == 1) begin : g_gap
         crossbar_gap u_gap (
           .clk       (clk),
-          .reset_n   (south_reset_n),
+          .reset_n   (crossbar_reset_n),
           .scan_en   (scan_en),
           .in_valid  (xbar_valid[b]),
           .in_beat   (xbar_beat[76*b +: 76]),
@@ -249,7 +261,6 @@ module charr_llr (
   reg_file u_reg_file (
     .clk             (clk),
     .reset_n         (west_reset_n),
-    .port_reset_n    (reset_n_sync),
     .scan_en         (scan_en),
     .reg_req         (reg_req),
     .reg_write       (reg_write),
@@ -286,7 +297,7 @@ module charr_llr (
     .slot_full        (bank_slot_full),
     .llr_finished     (llr_finished),
     .proposal_written (proposal_write),
-    .slot_open_next   (slot_open_next),
+    .slot_open        (slot_open),
     .stage_valid      (stage_valid),
     .stage_op         (stage_op),
     .stage_slot       (stage_slot),
@@ -316,12 +327,11 @@ module charr_llr (
     .cmd_page        (cmd_page),
     .cmd_die         (cmd_die),
     .cmd_id          (cmd_id),
+    .emit_start      (emit_start),
     .cfg_valid       (cfg_valid),
     .cfg_addr        (cfg_addr),
     .cfg_data        (cfg_data)
   );
-
-  assign emit_start = cmd_valid & ~cmd_op;
 
   // ==========================================================================
   // LLR gather and output
@@ -356,7 +366,6 @@ module charr_llr (
   llr_out_buffer u_out_buffer (
     .clk          (clk),
     .reset_n      (north_reset_n),
-    .port_reset_n (reset_n_sync),
     .scan_en      (scan_en),
     .start        (emit_start),
     .start_id     (cmd_id),

@@ -24,6 +24,7 @@ module command_broadcast (
   output reg  [1:0]  cmd_page,
   output reg  [5:0]  cmd_die,
   output reg  [5:0]  cmd_id,
+  output reg         emit_start,
 
   output reg         cfg_valid,
   output reg  [8:0]  cfg_addr,
@@ -35,11 +36,13 @@ module command_broadcast (
 
   always @(posedge clk) begin
     if (!reset_n) begin
-      cmd_valid <= 1'b0;
-      cfg_valid <= 1'b0;
+      cmd_valid  <= 1'b0;
+      emit_start <= 1'b0;
+      cfg_valid  <= 1'b0;
     end else begin
-      cmd_valid <= stage_valid;
-      cfg_valid <= cfg_stage_valid;
+      cmd_valid  <= stage_valid;
+      emit_start <= stage_valid & ~stage_op;
+      cfg_valid  <= cfg_stage_valid;
     end
   end
 

@@ -7,10 +7,12 @@ module crossbar_arbiter (
   input  wire         reset_n,
   input  wire         scan_en,
 
-  input  wire [7:0]   request,
+  input  wire [7:0]   head_request,
+  input  wire [7:0]   second_request,
+  input  wire [7:0]   taken,
   input  wire [607:0] beats,
   input  wire         bank_ready,
-  output wire [7:0]   grant,
+  output reg  [7:0]   grant,
 
   output reg          out_valid,
   output reg  [75:0]  out_beat
@@ -23,30 +25,36 @@ module crossbar_arbiter (
   wire [7:0]  eligible;
   wire [7:0]  masked;
   wire [7:0]  candidates;
+  wire [7:0]  choice;
   wire        any_grant;
   wire        beat_clk;
 
   integer channel;
 
   // Requests
-  // The bank's ready is registered here, so up to three beats chosen before
-  // the register fell still reach the bank, within the four it has room for.
-  assign eligible = request & {8{ready_q}};
+  // A channel whose head was granted last cycle pops it now, so its second
+  // beat stands for it. The bank's ready is registered here, and a choice
+  // passes the grant and beat registers (and the row gap register for a
+  // north bank), so up to four beats chosen before the ready register fell
+  // still reach the bank, within the four it has room for.
+  assign eligible = ((taken & second_request) | (~taken & head_request)) & {8{ready_q}};
   assign masked = eligible & priority_mask;
   assign candidates = (|masked) ? masked : eligible;
-  assign grant = candidates & (~candidates + 8'd1);
+  assign choice = candidates & (~candidates + 8'd1);
   assign any_grant = |grant;
 
   always @(posedge clk) begin
     if (!reset_n) begin
       ready_q       <= 1'b0;
       priority_mask <= 8'hff;
+      grant         <= 8'd0;
       out_valid     <= 1'b0;
     end else begin
       ready_q   <= bank_ready;
+      grant     <= choice;
       out_valid <= any_grant;
-      if (any_grant) begin
-        priority_mask <= ~(grant | (grant - 8'd1));
+      if (|choice) begin
+        priority_mask <= ~(choice | (choice - 8'd1));
       end
     end
   end

@@ -5,7 +5,6 @@
 module llr_out_buffer (
   input  wire         clk,
   input  wire         reset_n,
-  input  wire         port_reset_n,
   input  wire         scan_en,
 
   input  wire         start,
@@ -56,7 +55,7 @@ module llr_out_buffer (
 
   assign incoming = {word_id, word_index, push_data};
 
-  assign llr_valid = head_valid & port_reset_n;
+  assign llr_valid = head_valid & reset_n;
   assign llr_data = head_entry[511:0];
   assign llr_tag = head_entry[527:512];
 

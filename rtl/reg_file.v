@@ -5,7 +5,6 @@
 module reg_file (
   input  wire        clk,
   input  wire        reset_n,
-  input  wire        port_reset_n,
   input  wire        scan_en,
 
   input  wire        reg_req,
@@ -141,7 +140,7 @@ module reg_file (
     end
   end
 
-  assign reg_ack = ack_q & port_reset_n;
+  assign reg_ack = ack_q & reset_n;
 
   // North strip bus, held for the whole request
   always @(posedge clk) begin

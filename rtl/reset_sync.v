@@ -5,6 +5,7 @@
 module reset_sync (
   input  wire clk,
   input  wire reset_n_async,
+  output wire reset_n_first,
   output wire reset_n
 );
 
@@ -18,6 +19,7 @@ module reset_sync (
     second_stage <= first_stage;
   end
 
+  assign reset_n_first = first_stage;
   assign reset_n = second_stage;
 
 endmodule

@@ -15,7 +15,7 @@ module slot_sequencer (
   input  wire [23:0] slot_full,
   input  wire        llr_finished,
   input  wire        proposal_written,
-  output wire [2:0]  slot_open_next,
+  output reg  [2:0]  slot_open,
 
   output reg         stage_valid,
   output reg         stage_op,
@@ -60,10 +60,11 @@ module slot_sequencer (
   // is OPEN from cycle 9.
   localparam [3:0] OPEN_WAIT = 4'd7;
 
-  // After an abort the channel heads drop the slot's beats from the cycle
-  // after the decision. The last beat passed before that is in the bank port
-  // register three cycles after the decision, and the clear reaches the bank
-  // port register no earlier than six cycles after it.
+  // An abort takes the slot to ABORTING two cycles after the decision, and
+  // the channel heads drop its beats from that cycle. The last beat granted
+  // before that is in the bank port register five cycles after the decision,
+  // and the clear reaches the bank port register no earlier than seven
+  // cycles after it.
   localparam [3:0] DRAIN_WAIT = 4'd2;
 
   // slot_full settles seven cycles after the clear leaves this stage
@@ -78,6 +79,17 @@ module slot_sequencer (
   reg  [5:0]  page_q;
   reg  [17:0] id_q;
   reg  [23:0] full_q;
+  reg  [2:0]  full_done;
+
+  reg         command_q;
+  reg  [1:0]  type_q;
+  reg  [1:0]  slot;
+  reg  [3:0]  slot_onehot;
+  reg  [1:0]  page_field;
+  reg  [5:0]  die_field;
+  reg  [5:0]  id_field;
+  reg  [2:0]  abort_commit;
+  reg  [2:0]  emit_commit;
 
   reg         opening;
   reg  [1:0]  open_slot;
@@ -98,8 +110,8 @@ module slot_sequencer (
   reg  [2:0]  clear_wanted;
   reg  [2:0]  decision;
   reg  [1:0]  clear_slot;
+  reg  [2:0]  open_ahead;
 
-  wire [1:0]  slot;
   wire [2:0]  current;
   wire        bad_slot;
   wire        any_emitting;
@@ -110,8 +122,6 @@ module slot_sequencer (
   wire        open_finish;
   wire        emission_finished;
   wire        clear_issue;
-  wire [1:0]  page_field;
-  wire [3:0]  slot_onehot;
   wire [11:0] state_padded;
   wire [7:0]  page_padded;
   wire [23:0] die_padded;
@@ -121,11 +131,35 @@ module slot_sequencer (
   integer b;
 
   // ==========================================================================
+  // Command decode
+  // ==========================================================================
+
+  // The command is decoded into registers here, one cycle before the
+  // decision, so the write data bus stays out of the decision path.
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      command_q <= 1'b0;
+    end else begin
+      command_q <= command_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (command_valid) begin
+      type_q      <= command_type;
+      slot        <= command_data[1:0];
+      slot_onehot <= 4'd1 << command_data[1:0];
+      page_field  <= (command_data[3:2] == 2'd3) ? 2'd2 : command_data[3:2];
+      die_field   <= command_data[9:4];
+      id_field    <= command_data[15:10];
+    end
+  end
+
+  // ==========================================================================
   // Command decision
   // ==========================================================================
 
-  assign slot = command_data[1:0];
-  assign bad_slot = (slot == 2'd3);
+  assign bad_slot = slot_onehot[3];
   // Slot 3 reads zeros
   assign state_padded = {3'd0, state_q};
   assign page_padded = {2'd0, page_q};
@@ -137,7 +171,7 @@ module slot_sequencer (
   always @(*) begin
     decision = BAD_SLOT;
     if (!bad_slot) begin
-      case (command_type)
+      case (type_q)
         SLOT_OPEN: begin
           decision = (current == FREE) ? ACCEPTED : NOT_FREE;
         end
@@ -161,18 +195,15 @@ module slot_sequencer (
     end
   end
 
-  assign accept = command_valid & (decision == ACCEPTED);
-  assign open_accept = accept & (command_type == SLOT_OPEN);
-  assign abort_accept = accept & (command_type == SLOT_ABORT);
-  assign emit_accept = accept & (command_type == EMIT);
-  assign slot_onehot = 4'd1 << slot;
+  assign accept = command_q & (decision == ACCEPTED);
+  assign open_accept = accept & (type_q == SLOT_OPEN);
+  assign abort_accept = accept & (type_q == SLOT_ABORT);
+  assign emit_accept = accept & (type_q == EMIT);
 
   // An accepted open is answered once the banks have cleared the slot
   assign open_finish = opening & (open_timer == OPEN_WAIT);
-  assign command_done = (command_valid & ~open_accept) | open_finish;
+  assign command_done = (command_q & ~open_accept) | open_finish;
   assign command_outcome = open_finish ? ACCEPTED : decision;
-
-  assign page_field = (command_data[3:2] == 2'd3) ? 2'd2 : command_data[3:2];
 
   // ==========================================================================
   // Slot states
@@ -215,7 +246,7 @@ module slot_sequencer (
       state_next[3*s +: 3] = state_q[3*s +: 3];
       case (state_q[3*s +: 3])
         OPEN: begin
-          if (full_slot[s]) begin
+          if (full_done[s]) begin
             state_next[3*s +: 3] = COMPLETE;
           end
         end
@@ -235,25 +266,34 @@ module slot_sequencer (
       if (open_commit && open_slot == s[1:0]) begin
         state_next[3*s +: 3] = OPEN;
       end
-      if (abort_accept && slot_onehot[s]) begin
+      if (abort_commit[s]) begin
         state_next[3*s +: 3] = ABORTING;
       end
-      if (emit_accept && slot_onehot[s]) begin
+      if (emit_commit[s]) begin
         state_next[3*s +: 3] = EMITTING;
       end
     end
   end
 
-  // The channel heads register this, so they see OPEN in the same cycle as
-  // the state register.
-  assign slot_open_next[0] = (state_next[2:0] == OPEN);
-  assign slot_open_next[1] = (state_next[5:3] == OPEN);
-  assign slot_open_next[2] = (state_next[8:6] == OPEN);
+  // The channel heads build their requests from slot_open one cycle before
+  // they use them, so slot_open runs one cycle ahead of the state register.
+  // Commands and completion change the state one cycle after they are known
+  // here for the same reason.
+  always @(*) begin
+    for (s = 0; s < 3; s = s + 1) begin
+      open_ahead[s] = (open_finish & (open_slot == s[1:0])) |
+                      ((state_next[3*s +: 3] == OPEN) & ~(abort_accept & slot_onehot[s]) & ~full_slot[s]);
+    end
+  end
 
   always @(posedge clk) begin
     if (!reset_n) begin
       state_q            <= 9'd0;
+      slot_open          <= 3'd0;
       full_q             <= 24'd0;
+      full_done          <= 3'd0;
+      abort_commit       <= 3'd0;
+      emit_commit        <= 3'd0;
       opening            <= 1'b0;
       open_slot          <= 2'd0;
       open_timer         <= 4'd0;
@@ -266,7 +306,11 @@ module slot_sequencer (
       clear_sent         <= 3'd0;
     end else begin
       state_q            <= state_next;
+      slot_open          <= open_ahead;
       full_q             <= slot_full;
+      full_done          <= full_slot;
+      abort_commit       <= {3{abort_accept}} & slot_onehot[2:0];
+      emit_commit        <= {3{emit_accept}} & slot_onehot[2:0];
       llr_finished_q     <= llr_finished;
       proposal_written_q <= proposal_written;
       open_commit        <= open_finish;
@@ -321,9 +365,9 @@ module slot_sequencer (
       page_q <= 6'd0;
       id_q   <= 18'd0;
     end else if (open_accept) begin
-      die_q[6*slot +: 6]  <= command_data[9:4];
+      die_q[6*slot +: 6]  <= die_field;
       page_q[2*slot +: 2] <= page_field;
-      id_q[6*slot +: 6]   <= command_data[15:10];
+      id_q[6*slot +: 6]   <= id_field;
     end
   end
 
