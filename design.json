@@ -58,7 +58,8 @@
       "+test=config",
       "+test=collide",
       "+test=valley"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "flow": {
     "config": "flow/charr_llr/config.mk",

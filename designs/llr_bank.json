@@ -59,7 +59,8 @@
       "+test=config",
       "+test=collide",
       "+test=valley"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "flow": {
     "config": "flow/llr_bank/config.mk",

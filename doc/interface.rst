@@ -97,6 +97,11 @@ reaches the head of its channel's input register:
 - the plane field is 5, 6 or 7;
 - the beat index is over 575.
 
+Each channel holds at most three accepted beats that have not yet passed
+to a bank partition. When a slot is aborted, those of its beats that are
+still held there are dropped and counted in the same way, so an abort
+adds at most 24 to the error count.
+
 Every beat of a slot must arrive exactly once. A duplicate beat is not
 detected and leaves the slot's contents and completion undefined.
 
