@@ -30,6 +30,8 @@ module bank_emit_control #(
   localparam [6:0] LAST_WORD = 7'd71;
 
   wire advance;
+  wire front_advance;
+  wire reread;
   wire active;
   wire control_clk;
 
@@ -44,6 +46,7 @@ module bank_emit_control #(
   reg [SEGMENT_BITS-1:0] read_segment;
   reg [7:0]              read_word_address;
   reg                    read_last;
+  reg                    read_lost;
 
   // Plane word stage
   reg                    plane_valid;
@@ -66,7 +69,9 @@ module bank_emit_control #(
   wire                    issue_word_end;
   wire [7:0]              slot_base;
 
-  assign advance = ~hold;
+  assign advance       = ~hold;
+  assign reread        = advance & read_lost;
+  assign front_advance = advance & ~read_lost;
 
   // --------------------------------------------------------------------------
   // Issue stage
@@ -86,17 +91,18 @@ module bank_emit_control #(
   // --------------------------------------------------------------------------
 
   // A read whose data land in a frozen cycle is lost, because the plane word
-  // register still serves the previous word. It is repeated in every frozen
-  // cycle so that the data are at the macro outputs when the hold clears.
-  assign read_issue   = (advance & issue_valid & (issue_segment == {SEGMENT_BITS{1'b0}}))
-                      | (hold & read_valid & (read_segment == {SEGMENT_BITS{1'b0}}));
-  assign read_address = hold ? read_word_address : issue_address;
+  // register still serves the previous word. It is issued again in the first
+  // cycle after the hold, and the stages behind it take one empty cycle. No
+  // read is made while frozen, so ingress writes go on during a long hold.
+  assign read_issue   = (front_advance & issue_valid & (issue_segment == {SEGMENT_BITS{1'b0}}))
+                      | reread;
+  assign read_address = read_lost ? read_word_address : issue_address;
 
   // --------------------------------------------------------------------------
   // Stage enables
   // --------------------------------------------------------------------------
 
-  assign plane_load    = advance & read_valid & (read_segment == {SEGMENT_BITS{1'b0}});
+  assign plane_load    = front_advance & read_valid & (read_segment == {SEGMENT_BITS{1'b0}});
   assign plane_segment = plane_segment_q;
   assign region_load   = advance & plane_valid;
   assign output_load   = advance & region_valid;
@@ -125,6 +131,7 @@ module bank_emit_control #(
     if (reset) begin
       next_valid   <= 1'b0;
       read_valid   <= 1'b0;
+      read_lost    <= 1'b0;
       plane_valid  <= 1'b0;
       region_valid <= 1'b0;
       llr_valid    <= 1'b0;
@@ -133,20 +140,30 @@ module bank_emit_control #(
     end else begin
       start_delay1 <= start;
       start_delay2 <= start_delay1;
+      if (hold & read_valid & (read_segment == {SEGMENT_BITS{1'b0}})) begin
+        read_lost <= 1'b1;
+      end else if (advance) begin
+        read_lost <= 1'b0;
+      end
       if (advance) begin
+        region_valid <= plane_valid;
+        llr_valid    <= region_valid;
+      end
+      if (front_advance) begin
         next_valid   <= issue_valid & ~issue_last;
         read_valid   <= issue_valid;
         plane_valid  <= read_valid;
-        region_valid <= plane_valid;
-        llr_valid    <= region_valid;
       end else begin
         next_valid   <= issue_valid;
+        if (advance) begin
+          plane_valid <= 1'b0;
+        end
       end
     end
   end
 
   always @(posedge control_clk) begin
-    if (advance) begin
+    if (front_advance) begin
       next_segment      <= issue_segment + 1'b1;
       next_word         <= issue_word_end ? issue_word + 7'd1 : issue_word;
       next_address      <= issue_word_end ? issue_address + 8'd1 : issue_address;
@@ -155,11 +172,13 @@ module bank_emit_control #(
       read_last         <= issue_last;
       plane_segment_q   <= read_segment;
       plane_last        <= read_last;
-      region_last       <= plane_last;
     end else begin
       next_segment      <= issue_segment;
       next_word         <= issue_word;
       next_address      <= issue_address;
+    end
+    if (advance) begin
+      region_last       <= plane_last;
     end
   end
 
