@@ -359,15 +359,22 @@ module slot_sequencer (
   end
 
   // Slot fields
+  // Each slot is written through a constant select. A variable-base select
+  // here becomes a shift by a negative amount in the netlist, and Verilator
+  // reads that shift as wholly out of range.
   always @(posedge clk) begin
     if (!reset_n) begin
       die_q  <= 18'd0;
       page_q <= 6'd0;
       id_q   <= 18'd0;
-    end else if (open_accept) begin
-      die_q[6*slot +: 6]  <= die_field;
-      page_q[2*slot +: 2] <= page_field;
-      id_q[6*slot +: 6]   <= id_field;
+    end else begin
+      for (s = 0; s < 3; s = s + 1) begin
+        if (open_accept && slot_onehot[s]) begin
+          die_q[6*s +: 6]  <= die_field;
+          page_q[2*s +: 2] <= page_field;
+          id_q[6*s +: 6]   <= id_field;
+        end
+      end
     end
   end
 
