@@ -57,7 +57,9 @@
       "+test=reset",
       "+test=config",
       "+test=collide",
-      "+test=valley"
+      "+test=valley",
+      "+test=dies",
+      "+test=drop_rate"
     ],
     "timescale": "1ns/1ps"
   },

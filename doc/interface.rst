@@ -232,7 +232,8 @@ after it takes effect from the next emission.
 
 During an emission the block counts the slot's 36,864 cells by region code
 into 32 bins. When the emission has ended, the bins are readable in
-``HISTOGRAM`` until the next emission ends.
+``HISTOGRAM`` until the next emission ends. After reset every bin reads 0
+until the first emission has ended.
 
 For the slot's page type ``p``, each enabled window ``k`` (0 to 3) of
 ``VALLEY_WINDOW[p][k]`` covers the region codes ``lo`` to ``hi``

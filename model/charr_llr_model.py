@@ -154,7 +154,7 @@ class CharrLlrModel:
         self.maps = [[0] * BINS for _ in range(PAGES)]
         self.windows = [[0] * WINDOWS for _ in range(PAGES)]
         self.proposals = [0] * DIES
-        self.histogram = None
+        self.histogram = [0] * BINS
         self.emitting = None
         self.staged_low = None
 
@@ -343,7 +343,5 @@ class CharrLlrModel:
         if REG_PROPOSAL <= addr < REG_PROPOSAL + DIES:
             return self.proposals[addr & 63], PROPOSAL_FIELDS
         if REG_HISTOGRAM <= addr < REG_HISTOGRAM + BINS:
-            if self.histogram is None:
-                return 0, 0
             return self.histogram[addr & 31], 0xFFFF
         return 0, FULL_MASK

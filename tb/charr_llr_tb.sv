@@ -16,8 +16,8 @@ module charr_llr_tb;
   localparam int IMAGE_DEPTH = 32 * IMAGE_BEATS;
   localparam int SCHED_DEPTH = 8 * IMAGE_BEATS;
   localparam int OP_DEPTH    = 8192;
-  localparam int WORD_DEPTH  = 24 * WORDS;
-  localparam int RAW_DEPTH   = 4096;
+  localparam int WORD_DEPTH  = 64 * WORDS;
+  localparam int RAW_DEPTH   = 8192;
   localparam int READY_DEPTH = 1024;
   localparam int QUEUE_DEPTH = 8192;
 
@@ -50,6 +50,7 @@ module charr_llr_tb;
   localparam logic [7:0] OP_MARK       = 8'h0C;
   localparam logic [7:0] OP_ACCEPTS    = 8'h0D;
   localparam logic [7:0] OP_FIRST_LOW  = 8'h0E;
+  localparam logic [7:0] OP_RATE       = 8'h0F;
 
   localparam logic [15:0] ADDR_EMIT = 16'h0012;
 
@@ -162,6 +163,13 @@ module charr_llr_tb;
   int          beats_total;
   int          blocked_total;
   int          beats_emitting;
+
+  // full-rate watch
+  int          rate_from;
+  int          rate_armed_at;
+  int          rate_min;
+  int          rate_beats [CHANNELS];
+  int          rate_prints;
 
   // register driver
   typedef enum int {REG_IDLE, REG_WAIT, REG_DROP} reg_state_t;
@@ -332,6 +340,20 @@ module charr_llr_tb;
 
       fire[c] = ch_valid[c] && ch_ready[c];
 
+      if (rate_from >= 0 && cycle >= rate_from && !reset_low) begin
+        if (fire[c]) begin
+          rate_beats[c]++;
+        end else if (ch_valid[c]) begin
+          rate_prints++;
+          if (rate_prints <= PRINT_LIMIT) begin
+            fail($sformatf("channel %0d not ready for its beat (tag %h) at full rate, %0d cycles after the stream began",
+                           c, ch_tag[c], cycle - rate_armed_at));
+          end else begin
+            errors++;
+          end
+        end
+      end
+
       if (ch_valid[c] && !ch_ready[c] && !reset_low) begin
         blocked_total++;
         wait_run[c]++;
@@ -345,6 +367,32 @@ module charr_llr_tb;
         wait_run[c] = 0;
       end
     end
+
+    if (rate_from >= 0 && queues_empty()) begin
+      rate_end();
+    end
+  endtask
+
+  // Every channel must have streamed enough beats for the watch to mean something
+  task automatic rate_end();
+    int fewest;
+    int most;
+    fewest = rate_beats[0];
+    most   = rate_beats[0];
+    for (int c = 1; c < CHANNELS; c++) begin
+      if (rate_beats[c] < fewest) begin
+        fewest = rate_beats[c];
+      end
+      if (rate_beats[c] > most) begin
+        most = rate_beats[c];
+      end
+    end
+    $display("[%0d] full-rate stream from cycle %0d: %0d to %0d beats per channel, %0d cycles not ready",
+             cycle, rate_armed_at, fewest, most, rate_prints);
+    if (fewest < rate_min) begin
+      fail($sformatf("full-rate watch saw only %0d beats on a channel, want at least %0d", fewest, rate_min));
+    end
+    rate_from = -1;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -808,6 +856,17 @@ module charr_llr_tb;
         op_done();
       end
 
+      OP_RATE: begin
+        rate_armed_at = cycle;
+        rate_from     = cycle + int'(op_a);
+        rate_min      = int'(op_b);
+        rate_prints   = 0;
+        for (int c = 0; c < CHANNELS; c++) begin
+          rate_beats[c] = 0;
+        end
+        op_done();
+      end
+
       OP_ACCEPTS: begin
         if (late_accepts != int'(op_a)) begin
           fail($sformatf("%0d beats taken after the reset, want %0d", late_accepts, op_a));
@@ -853,6 +912,9 @@ module charr_llr_tb;
     finished = 1'b1;
     if (words_taken != words_expected) begin
       fail($sformatf("%0d LLR words never arrived", words_expected - words_taken));
+    end
+    if (rate_from >= 0) begin
+      fail("full-rate stream still running at the end of the run");
     end
     if (op_word[96] && slot_cycles_max > 0) begin
       $display("FIGURE slot_cycles %0d", slot_cycles_max);
@@ -917,8 +979,13 @@ module charr_llr_tb;
       wait_run[c]   = 0;
       wait_max[c]   = 0;
       accepted[c]   = 0;
+      rate_beats[c] = 0;
     end
     late_accepts        = 0;
+    rate_from           = -1;
+    rate_armed_at       = 0;
+    rate_min            = 0;
+    rate_prints         = 0;
     beats_total         = 0;
     blocked_total       = 0;
     beats_emitting      = 0;

@@ -37,6 +37,7 @@ OP_FAIR = 0x0B
 OP_MARK = 0x0C
 OP_ACCEPTS = 0x0D
 OP_FIRST_LOW = 0x0E
+OP_RATE = 0x0F
 
 # llr_ready program modes
 LOW, HIGH, RANDOM, FOLLOW, MOSTLY, JUMP = 0, 1, 2, 3, 4, 15
@@ -45,7 +46,7 @@ LOW, HIGH, RANDOM, FOLLOW, MOSTLY, JUMP = 0, 1, 2, 3, 4, 15
 ABORT_POLL = 66
 
 # Schedules
-STEADY, RANDOM_ORDER, CONTENTION, ROTATION, PAIRS = range(5)
+STEADY, RANDOM_ORDER, CONTENTION, ROTATION, PAIRS, OWN_BANK = range(6)
 
 # ------------------------------------------------------------------------------
 # Slot images
@@ -150,10 +151,19 @@ def schedule_pairs():
     return entries
 
 
+def schedule_own_bank():
+    # Channel N carries bank N only, planes in rotation
+    entries = []
+    for step in range(m.WORDS_PER_BANK):
+        for channel in range(8):
+            entries.append((channel, step % 5, 0, 8 * (step // 5) + channel))
+    return entries
+
+
 def make_schedules():
     rng = np.random.default_rng(7)
     schedules = [schedule_steady(False), schedule_random(rng), schedule_contention(),
-                 schedule_steady(True), schedule_pairs()]
+                 schedule_steady(True), schedule_pairs(), schedule_own_bank()]
     for entries in schedules:
         assert len(entries) == IMAGE_BEATS
         assert len({(plane, index) for _, plane, _, index in entries}) == IMAGE_BEATS
@@ -315,6 +325,10 @@ class Case:
     def fairness(self, limit):
         self.op(OP_FAIR, limit)
 
+    def rate(self, settle, beats):
+        """Every channel with a beat must be ready from settle cycles on, until the queues are empty."""
+        self.op(OP_RATE, settle, beats)
+
     # Timing and llr_ready ------------------------------------------------------
 
     def wait(self, cycles):
@@ -350,8 +364,8 @@ class Case:
                 for line in lines:
                     handle.write(line + "\n")
 
-        assert len(self.ops) <= 8192 and len(self.words) <= 24 * m.WORDS
-        assert len(self.raw_beats) <= 4096 and len(self.ready_entries) <= 1024
+        assert len(self.ops) <= 8192 and len(self.words) <= 64 * m.WORDS
+        assert len(self.raw_beats) <= 8192 and len(self.ready_entries) <= 1024
         put("ops", self.ops)
         put("words", self.words)
         put("raw", self.raw_beats)
@@ -395,6 +409,14 @@ def case_workload(case):
 
 
 def case_idle(case):
+    # Reset values, before any configuration or emission
+    for addr in range(m.REG_VALLEY_WINDOW, m.REG_VALLEY_WINDOW + 12):
+        case.read(addr)
+    for die in range(m.DIES):
+        case.read(m.REG_PROPOSAL + die)
+    for bin_index in range(m.BINS):
+        case.read(m.REG_HISTOGRAM + bin_index)
+
     case.configure(DIES)
     case.wait(5000)
     for addr in [m.REG_ID, m.REG_ERROR_COUNT, m.REG_EMIT_STATUS]:
@@ -695,7 +717,10 @@ def case_reset(case):
     case.read(m.REG_EMIT_STATUS)
     for slot in range(3):
         case.status(slot)
-    case.read(m.REG_PROPOSAL + 38)
+    for die in range(m.DIES):
+        case.read(m.REG_PROPOSAL + die)
+    for bin_index in range(m.BINS):
+        case.read(m.REG_HISTOGRAM + bin_index)
     for addr in range(m.REG_VALLEY_WINDOW, m.REG_VALLEY_WINDOW + 12):
         case.read(addr)
 
@@ -878,7 +903,79 @@ def case_collide(case):
     case.emit(2)
     case.end_emission()
     case.results(60)
+
+    # Own banks at full rate, from the cycle after the open of a long-free slot
+    case.open(1, 2, 63, 5)
+    case.rate(4, 64)
+    case.fill(1, 6, OWN_BANK)
+    case.drain()
+    case.fairness(0)
+    case.read(m.REG_ERROR_COUNT)
+    case.poll_status(1)
+    case.emit(1)
+    case.end_emission()
+    case.results(63)
+
+    # Good and bad beats back to back on every channel, each on its own bank
+    case.write(m.REG_ERROR_COUNT, 0, 0)
+    case.open(0, 0, 0, 6)
+    case.raw(interleaved_beats(case, 0, 7))
+    case.drain()
+    case.read(m.REG_ERROR_COUNT)
+    case.poll_status(0)
+    case.emit(0)
+    case.end_emission()
+    case.results(0)
+    case.read(m.REG_ERROR_COUNT)
     case.end()
+
+
+def bad_tag(rng, open_slot):
+    """A tag that must be dropped: slot 3, a slot other than the open one, plane 5 to 7, or index over 575."""
+    kind = int(rng.integers(4))
+    plane = int(rng.integers(5))
+    index = int(rng.integers(576))
+    slot = open_slot
+    if kind == 0:
+        slot = 3
+    elif kind == 1:
+        slot = (open_slot + 1 + int(rng.integers(2))) % 3
+    elif kind == 2:
+        plane = 5 + int(rng.integers(3))
+    else:
+        index = 576 + int(rng.integers(448))
+    return m.beat_tag(slot, plane, index, int(rng.integers(2)))
+
+
+def interleaved_beats(case, slot, image):
+    # Strict alternation first, then runs of up to three of each kind
+    rng = case.rng
+    data = case.images[image]
+    per_channel = []
+    for channel in range(8):
+        good = [(plane, index) for _, plane, _, index in case.schedules[OWN_BANK] if index % 8 == channel]
+        reserved_flags = rng.random(len(good)) < 0.25
+        beats = []
+        taken = 0
+        while taken < len(good):
+            if taken < 64:
+                bad_count, good_count = 1, 1
+            else:
+                bad_count, good_count = int(rng.integers(0, 4)), int(rng.integers(1, 4))
+            for _ in range(bad_count):
+                beats.append((channel, bad_tag(rng, slot), int(rng.integers(0, 1 << 63))))
+            for plane, index in good[taken:taken + good_count]:
+                tag = m.beat_tag(slot, plane, index, int(reserved_flags[taken]))
+                beats.append((channel, tag, int(data[plane, index])))
+                taken += 1
+        beats.append((channel, bad_tag(rng, slot), int(rng.integers(0, 1 << 63))))
+        per_channel.append(beats)
+    merged = []
+    for position in range(max(len(beats) for beats in per_channel)):
+        for beats in per_channel:
+            if position < len(beats):
+                merged.append(beats[position])
+    return merged
 
 
 def case_valley(case):
@@ -936,6 +1033,52 @@ def case_valley(case):
     case.end()
 
 
+def case_drop_rate(case):
+    # Dropped beats between kept ones, with no contention, at one beat per cycle
+    case.configure(DIES)
+    case.open(2, 1, 21, 1)
+    case.rate(4, 64)
+    case.raw(interleaved_beats(case, 2, 8))
+    case.drain()
+    case.read(m.REG_ERROR_COUNT)
+    case.poll_status(2)
+    case.emit(2)
+    case.end_emission()
+    case.results(21)
+    case.end()
+
+
+def case_dies(case):
+    # Every die once, its proposal read as soon as its slot is FREE
+    case.configure(range(m.DIES))
+    plan = [(die % 3, (die // 3) % 3, die, die % 10) for die in range(m.DIES)]
+    for slot, page, die, image in plan[:3]:
+        case.open(slot, page, die, die)
+        case.fill(slot, image, OWN_BANK)
+    for number, (slot, page, die, image) in enumerate(plan):
+        # New windows for every die, written while no emission runs, so the proposals differ
+        for k in range(m.WINDOWS):
+            lo = int(case.rng.integers(0, 28))
+            hi = min(31, lo + int(case.rng.integers(2, 13)))
+            case.window(page, k, lo, hi, int(case.rng.random() < 0.85))
+        case.poll_status(slot)
+        case.emit(slot)
+        case.wait_words(0)
+        case.model.end_emission()
+        case.poll_status(slot, 400)
+        case.read(m.REG_PROPOSAL + die)
+        for bin_index in range(m.BINS):
+            case.read(m.REG_HISTOGRAM + bin_index)
+        if number + 3 < len(plan):
+            next_slot, next_page, next_die, next_image = plan[number + 3]
+            case.open(next_slot, next_page, next_die, next_die)
+            case.fill(next_slot, next_image, OWN_BANK)
+    for die in range(m.DIES):
+        case.read(m.REG_PROPOSAL + die)
+    case.read(m.REG_ERROR_COUNT)
+    case.end()
+
+
 CASES = [
     ("workload", case_workload),
     ("idle", case_idle),
@@ -947,6 +1090,8 @@ CASES = [
     ("config", case_config),
     ("collide", case_collide),
     ("valley", case_valley),
+    ("dies", case_dies),
+    ("drop_rate", case_drop_rate),
 ]
 
 
