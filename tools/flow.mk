@@ -1,0 +1,136 @@
+# ==============================================================================
+# flow.mk - tool commands and settings for every level
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Tools
+# ------------------------------------------------------------------------------
+
+FLOW_HOME    ?= /opt/orfs/flow
+OPENROAD_EXE := /usr/local/bin/laypnr
+SYNTH_EXE    := gatesyn
+EQCHECK_EXE  := eqcheck
+THREADS      ?= 4
+
+# Layout scripts of the project run in the same program as the flow's stages.
+PNR           = $(OPENROAD_EXE) -no_init -threads $(THREADS) -exit
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+vt_tag        = $(patsubst %VT,%,$(1))
+corner_libs   = $(foreach vt,$(1),\
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib)
+cell_lefs     = $(LEF_DIR)/asap7_tech_1x_201209.lef \
+                $(foreach vt,$(1),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+
+SRAM_LIBS    := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib
+SRAM_LEFS    := $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_128x64.lef
+
+# Cells barred everywhere: the platform's own list, the plain scan and clock
+# gate cells (instantiated ones stay), and DFFHQx4, which has no scan twin.
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_EFFORT ?= high
+
+# $(call synthesize,top,netlist,sdc,rtl files,stdcell vt list,macro libs,macro lefs,reports,stages,kept modules)
+define synthesize
+	mkdir -p $(dir $(2)) $(8)
+	SYNTH_TOP='$(1)' SYNTH_NETLIST='$(abspath $(2))' SYNTH_SDC='$(abspath $(3))' \
+	SYNTH_RTL='$(abspath $(4))' SYNTH_INCLUDE='$(abspath rtl)' SYNTH_BLACKBOXES='' SYNTH_KEEP='$(10)' \
+	SYNTH_CELL_LIBS='$(call corner_libs,$(5),SS)' SYNTH_MACRO_LIBS='$(6)' \
+	SYNTH_LEFS='$(call cell_lefs,$(5)) $(7)' SYNTH_WIRE_RC='$(PLATFORM_DIR)/setRC.tcl' \
+	SYNTH_DONT_USE='$(DONT_USE)' SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_REPORTS='$(abspath $(8))' SYNTH_STAGES='$(abspath $(9))' \
+	$(SYNTH_EXE) --run-record $(8)/run.json tools/synth.tcl > $(8)/synth.log 2>&1 \
+	  || { tail -30 $(8)/synth.log; exit 1; }
+endef
+
+# ------------------------------------------------------------------------------
+# Layout flow
+# ------------------------------------------------------------------------------
+
+# $(call orfs,level,work folder,targets): stages of the flow on a netlist
+# that is already in place, so the flow never runs its own synthesis.
+orfs_results  = $(2)/results/asap7/$(1)/base
+define orfs
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(2)) \
+	  OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
+	  SYNTH_NETLIST_FILES=$(abspath $(call orfs_results,$(1),$(2)))/1_2_yosys.v \
+	  DONT_USE_CELLS='$(DONT_USE)' \
+	  -o $(abspath $(call orfs_results,$(1),$(2)))/1_2_yosys.v \
+	  -o $(abspath $(call orfs_results,$(1),$(2)))/1_2_yosys.sdc \
+	  $(3)
+endef
+
+# $(call placed_report,level,work folder,sdc,vt list,macro libs): timing and
+# checks of the placed database, and its DEF for sign-off and pictures
+define placed_report
+	mkdir -p $(2)/placed
+	REPORT_DB=$(call orfs_results,$(1),$(2))/3_place.odb REPORT_SDC=$(3) \
+	REPORT_LIBS='$(call corner_libs,$(4),SS) $(5)' REPORT_RC=$(PLATFORM_DIR)/setRC.tcl \
+	REPORT_DIR=$(2)/placed REPORT_DEF=$(2)/placed.def REPORT_NETLIST=$(2)/placed.v \
+	$(PNR) flow/common/placed_report.tcl > $(2)/placed/report.log 2>&1 \
+	  || { tail -40 $(2)/placed/report.log; exit 1; }
+	cat $(2)/placed/summary.txt
+	! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(2)/placed/report.log \
+	  || { echo "a constraint matches nothing"; rm -f $(2)/placed.def; exit 1; }
+endef
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# $(call equivalence,top,rtl files,netlist,stages,vt list,macro libs,work folder):
+# the netlist against the RTL with scan_en held low. The scan outputs are
+# taken off both sides, since the RTL ties them. The checker refuses paths
+# through links and inputs in its own folder, so it runs in the real folder
+# with its inputs one level down.
+eqcheck_libs = $(call corner_libs,$(1),SS) $(2)
+define equivalence
+	rm -rf $(7) && mkdir -p $(7)/in
+	$(SYNTH_EXE) ref --top $(1) $(addprefix --lib ,$(call eqcheck_libs,$(5),$(6))) \
+	  --remove-port scan_out -o $(7)/in/ref.v --findings $(7)/in/ref.found $(2) > $(7)/ref.log 2>&1
+	sed -E '/^ +scan_out,$$/d; /^ *output \[[0-9]+:0\] scan_out;/d; /^ *assign scan_out\[/d' $(3) > $(7)/in/net.v
+	cp -r $(4) $(7)/in/stages
+	sed -e "s|@TOP@|$(1)|g" -e "s|@THREADS@|$(THREADS)|" \
+	  -e "s|@LIBS@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(call eqcheck_libs,$(5),$(6)),'$(lib)'))|" \
+	  tools/eqcheck/job.yaml.in > $(7)/job.yaml
+	cd $$(realpath $(7)) && $(EQCHECK_EXE) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -3 run.log; exit $$status
+endef
+comma := ,
+
+# $(call stage_def,database,def): the open tools read layouts as DEF only
+define stage_def
+	STAGE_DB=$(1) STAGE_DEF=$(2) $(PNR) flow/common/write_def.tcl > $(2).log 2>&1 \
+	  || { tail -20 $(2).log; exit 1; }
+endef
+
+# $(call views,level,work folder,sdc,vt list,macro libs): the abstract and a
+# timing view at each corner, each corner in a session of its own
+VIEW_CORNERS := SS TT FF
+define views
+	mkdir -p $(2)/views
+	$(foreach corner,$(VIEW_CORNERS),\
+	VIEW_DB=$(call orfs_results,$(1),$(2))/3_place.odb VIEW_SDC=$(3) VIEW_CORNER=$(corner) \
+	VIEW_LIBS='$(call corner_libs,$(4),$(corner)) $(5)' VIEW_RC=$(PLATFORM_DIR)/setRC.tcl \
+	VIEW_LIB=$(2)/views/$(1)_$(corner).lib $(if $(filter SS,$(corner)),VIEW_LEF=$(2)/views/$(1).lef) \
+	$(PNR) flow/common/views.tcl > $(2)/views/$(1)_$(corner).log 2>&1 \
+	  || { tail -20 $(2)/views/$(1)_$(corner).log; exit 1; };)
+endef
