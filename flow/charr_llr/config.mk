@@ -1,0 +1,106 @@
+# ==============================================================================
+# config.mk - layout settings of the top level
+# ==============================================================================
+
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_COMMON  = $(PROJECT_ROOT)/flow/common
+export FLOW_LEVEL   = $(PROJECT_ROOT)/flow/charr_llr
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+export DESIGN_NAME     = charr_llr
+export DESIGN_NICKNAME = charr_llr
+export PLATFORM        = asap7
+
+export VERILOG_FILES   = $(PROJECT_ROOT)/rtl/charr_llr.v
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/charr_llr.func.sdc
+export LEVEL_SDC       = $(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Libraries, corners and the bank partition's views
+# ------------------------------------------------------------------------------
+
+export ASAP7_USE_VT    = RVT LVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export BANK_VIEWS      = $(PROJECT_ROOT)/build/llr_bank/views
+export ADDITIONAL_LEFS = $(BANK_VIEWS)/llr_bank.lef
+export ADDITIONAL_LIBS = $(BANK_VIEWS)/llr_bank_SS.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/llr_bank_SS.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/llr_bank_FF.lib
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The die is 1.2 times as wide as it is tall, on the banks' 2.16 um grid
+export OUTLINE_ASPECT      = 1.2
+export OUTLINE_GRID        = 2.16
+export CORE_MARGIN         = 2.16
+export STRIP_UTILIZATION   = 0.45
+export WEST_STRIP_MIN      = 10.8
+export CHANNEL_GAP_MIN     = 4.32
+export CHANNEL_GAP_MAX     = 12.0
+# Rows along the south and north die edges left out of the strips' regions
+export PORT_BUFFER_BAND    = 1.08
+
+# Units by strip, as the data flow places them; the west strip takes the rest
+export CHANNEL_UNITS       = g_crossbar*.g_gap.* u_gather_south.*
+export SOUTH_UNITS         = g_channel* g_crossbar*
+export NORTH_UNITS         = u_gather_north.* u_out_buffer.* u_hist_reduce.* \
+                             u_valley_finder.* u_proposal_table.*
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_LEVEL)/outline.tcl
+export FOOTPRINT_TCL       = $(FLOW_LEVEL)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_COMMON)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_LEVEL)/banks.tcl
+export PDN_TCL             = $(FLOW_LEVEL)/pdn.tcl
+
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export MACRO_PLACE_HALO    = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+
+# M6 and M7 straps; the pitch is four grid steps, so that any bank size on the
+# grid finds a gap of at most four steps that keeps the banks in phase
+export TOP_STRAP_PITCH     = 8.64
+export TOP_STRAP_OFFSET    = 2.16
+
+# M5 straps of the strips, shared by the grid and the pin placement, which
+# keeps pins off them
+export STRAP_WIDTH         = 0.12
+export STRAP_SPACING       = 0.072
+export STRAP_PITCH         = 4.32
+export STRAP_OFFSET        = 1.056
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SCAN_CHAINS            = 16
+export SCAN_BUFFER            = BUFx2_ASAP7_75t_R
+export SCAN_LAST_EXCLUDE      = u_reset_sync.first_stage*
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_LEVEL)/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 15
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_COMMON)/post_cts.tcl

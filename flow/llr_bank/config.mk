@@ -1,0 +1,96 @@
+# ==============================================================================
+# config.mk - layout settings of the bank partition
+# ==============================================================================
+
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_COMMON  = $(PROJECT_ROOT)/flow/common
+export FLOW_LEVEL   = $(PROJECT_ROOT)/flow/llr_bank
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+export DESIGN_NAME     = llr_bank
+export DESIGN_NICKNAME = llr_bank
+export PLATFORM        = asap7
+
+export VERILOG_FILES   = $(PROJECT_ROOT)/rtl/llr_bank.v
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/llr_bank.func.sdc
+export LEVEL_SDC       = $(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+
+export ASAP7_USE_VT    = RVT LVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SRAM_LEFS       = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export SRAM_LIBS       = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export ADDITIONAL_LEFS = $(SRAM_LEFS)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Standard cells (as scan cells) and macros over the core at the floorplan
+export OUTLINE_UTILIZATION = 0.54
+export OUTLINE_ASPECT      = 1.72
+# Three plane memories (126 um) above a band of full rows for the south logic
+export OUTLINE_MIN_HEIGHT  = 140.04
+export CORE_MARGIN         = 1.08
+# Die steps common to rows (0.27), sites (0.054) and the M4 to M7 tracks
+export OUTLINE_GRID        = 2.16
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_COMMON)/outline.tcl
+export FOOTPRINT_TCL       = $(FLOW_LEVEL)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_COMMON)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_LEVEL)/macros.tcl
+export PDN_TCL             = $(FLOW_LEVEL)/pdn.tcl
+
+# Keep-out around every macro: rows are cut this far from its edges
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 0.54
+export MACRO_PLACE_HALO    = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+
+# M5 straps, shared by the grid and the pin placement, which keeps pins off them
+export STRAP_WIDTH         = 0.12
+export STRAP_SPACING       = 0.072
+export STRAP_PITCH         = 4.32
+export STRAP_OFFSET        = 1.056
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M5
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SCAN_CHAINS            = 2
+export SCAN_STRIPES           = 8
+export SCAN_BUFFER            = BUFx2_ASAP7_75t_R
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON)/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 15
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_COMMON)/post_cts.tcl
