@@ -87,20 +87,37 @@ A channel may present a beat in any cycle and holds it until
 ``chN_ready`` is high. Channels are independent. Beats of one slot may
 arrive on any channel, in any order, and interleaved with beats of other
 slots. A channel that is not blocked by contention for a bank accepts one
-beat per cycle.
+beat per cycle, whether its beats are kept or dropped at acceptance.
 
 An accepted beat is dropped, and the error count (section 6.3) is
-incremented, when any of the following holds at the moment the beat
-reaches the head of its channel's input register:
+incremented once, under the rules listed below. A slot counts as open at
+acceptance when it is OPEN (section 4.1) in the cycle after the one in
+which the beat is accepted.
 
-- the slot field is 3, or the slot is not in state OPEN (section 4.1);
-- the plane field is 5, 6 or 7;
-- the beat index is over 575.
+======================================== ===================================
+Condition                                Beat dropped
+======================================== ===================================
+Slot field 3                             At acceptance
+Plane field 5, 6 or 7                    At acceptance
+Beat index over 575                      At acceptance
+Slot not open at acceptance              At acceptance
+Slot has left OPEN since acceptance      At the head of the input buffer
+======================================== ===================================
 
-Each channel holds at most three accepted beats that have not yet passed
-to a bank partition. When a slot is aborted, those of its beats that are
-still held there are dropped and counted in the same way, so an abort
-adds at most 24 to the error count.
+A beat dropped at acceptance takes no place in the input buffer and never
+reaches a bank partition. A slot is OPEN from the cycle after the
+``SLOT_OPEN`` acknowledge, so a beat accepted in the acknowledge cycle or
+later is kept, and one accepted earlier is dropped. In the same way, a beat accepted in the cycle of the
+``SLOT_ABORT`` acknowledge or later is dropped at acceptance.
+
+A kept beat waits in its channel's input buffer until it is passed to a
+bank partition, and each channel holds at most four such beats. A kept
+beat whose slot leaves OPEN while it waits is dropped when it reaches the
+head of the buffer, even if the slot has been opened again by then, and
+costs its channel one cycle. An abort therefore adds at most 32 to the
+error count for beats accepted before it. Beats of the slot that have
+already passed to a bank partition are discarded there and are not
+counted.
 
 Every beat of a slot must arrive exactly once. A duplicate beat is not
 detected and leaves the slot's contents and completion undefined.

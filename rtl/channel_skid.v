@@ -1,5 +1,5 @@
 // ============================================================================
-// channel_skid.v - channel input buffer and head check
+// channel_skid.v - channel input buffer, beat checks and head
 // ============================================================================
 
 module channel_skid (
@@ -17,46 +17,75 @@ module channel_skid (
   output reg  [7:0]  head_request,
   output reg  [7:0]  second_request,
   output wire [75:0] head_beat,
-  output reg         drop
+  output reg         accept_drop,
+  output reg         head_drop
 );
 
-  // Head layout: bad, bank, slot, plane, local word, data
-  localparam WIDTH = 80;
+  // Head layout: bank, slot, plane, local word, data
+  localparam WIDTH = 79;
 
   reg              ready_q;
   reg  [1:0]       write_pointer;
-  reg  [1:0]       read_pointer;
+  reg  [2:0]       read_select;
+  reg  [2:0]       header_select;
   reg  [1:0]       count;
+  reg              pending;
+  reg  [2:0]       live;
   reg              head_valid;
   reg  [WIDTH-1:0] head_entry;
 
+  // Tag bit 10 is reserved and not read
+  /* verilator lint_off UNUSEDSIGNAL */
   reg  [79:0]      oldest;
-  reg  [15:0]      next_tag;
-  reg  [7:0]       head_request_next;
-  reg  [7:0]       second_request_next;
+  /* verilator lint_on UNUSEDSIGNAL */
+  reg  [7:0]       oldest_request;
+  reg  [7:0]       next_request;
 
   wire [239:0]     buffer;
+  wire [3:0]       open_slots;
+  wire [2:0]       alive;
+  wire [2:0]       entry_open;
+  wire [23:0]      entry_request;
+  wire [2:0]       next_select;
   wire             push;
-  wire             head_drop;
-  wire             pop;
+  wire             keep;
+  wire             push_kept;
+  wire [1:0]       write_next;
+  wire [1:0]       held;
+  wire [1:0]       held_after;
+  wire             head_dead;
+  wire             advance;
   wire             head_load;
-  wire [1:0]       read_next;
-  wire [1:0]       count_next;
+  wire [7:0]       head_keep_request;
   wire [WIDTH-1:0] decoded;
-  wire [5:0]       next_header;
   wire             head_clk;
 
   genvar i;
+  integer e;
+
+  // ==========================================================================
+  // Acceptance
+  // ==========================================================================
+
+  // Reset clears every state register at the same edge, so only the port
+  // is gated by it
+  assign in_ready = ready_q & reset_n;
+  assign push = in_valid & ready_q;
+  assign open_slots = {1'b0, slot_open};
+
+  // slot_open shows the slot state of the next cycle, and slot 3 is never
+  // open
+  assign keep = open_slots[in_tag[15:14]] & (in_tag[13:11] <= 3'd4) & (in_tag[9:0] <= 10'd575);
+  assign push_kept = push & keep;
 
   // ==========================================================================
   // Input buffer
   // ==========================================================================
 
-  // Three entries, written straight from the port. With the grant one
-  // register away, a beat spends three cycles here at the full rate, and the
-  // ready is registered, so three entries keep one beat per cycle.
-  assign in_ready = ready_q & reset_n;
-  assign push = in_valid & in_ready;
+  // Every accepted beat is written, so the check stays out of the entry
+  // clock gates. The check is registered as pending, and a beat that was
+  // not kept is overwritten by the next one.
+  assign write_next = ~pending ? write_pointer : (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
 
   generate
     for (i = 0; i < 3; i = i + 1) begin : g_entry
@@ -65,7 +94,7 @@ module channel_skid (
 
       clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      (push & (write_pointer == i)),
+        .enable      (push & (write_next == i)),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -75,22 +104,34 @@ module channel_skid (
       end
 
       assign buffer[80*i +: 80] = entry;
+
+      // A waiting beat dies in the first cycle its slot is not open, and
+      // stays dead if the slot is opened again before the beat is at the
+      // head
+      assign alive[i] = live[i] | (pending & (write_pointer == i));
+      assign entry_open[i] = open_slots[entry[79:78]];
+
+      // Bank one-hot from the beat index, empty for a dead beat
+      assign entry_request[8*i +: 8] = (alive[i] & entry_open[i]) ? (8'd1 << entry[66:64]) : 8'd0;
     end
   endgenerate
 
-  assign read_next = (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
+  // Kept beats held, including the one accepted in the last cycle
+  assign held = count + {1'b0, pending};
+
+  // Read pointers are one-hot. The requests have their own copy, so they do
+  // not carry the load of the data multiplexer.
+  assign next_select = {header_select[1:0], header_select[2]};
 
   always @(*) begin
-    case (read_pointer)
-      2'd0:    oldest = buffer[79:0];
-      2'd1:    oldest = buffer[159:80];
-      default: oldest = buffer[239:160];
-    endcase
-    case (read_next)
-      2'd0:    next_tag = buffer[79:64];
-      2'd1:    next_tag = buffer[159:144];
-      default: next_tag = buffer[239:224];
-    endcase
+    oldest = 80'd0;
+    oldest_request = 8'd0;
+    next_request = 8'd0;
+    for (e = 0; e < 3; e = e + 1) begin
+      oldest = oldest | ({80{read_select[e]}} & buffer[80*e +: 80]);
+      oldest_request = oldest_request | ({8{header_select[e] & (held != 2'd0)}} & entry_request[8*e +: 8]);
+      next_request = next_request | ({8{next_select[e] & held[1]}} & entry_request[8*e +: 8]);
+    end
   end
 
   // ==========================================================================
@@ -98,83 +139,56 @@ module channel_skid (
   // ==========================================================================
 
   // A granted head leaves in the cycle after the grant, while the arbiters
-  // already look at the second request. A head without a request is dropped.
-  assign head_drop = head_valid & ~taken & ~(|head_request);
-  assign pop = taken | head_drop;
-  assign head_load = (~head_valid | pop) & (count != 2'd0);
-  assign count_next = count + {1'b0, push} - {1'b0, head_load};
+  // already look at the second request. A head without a request is a beat
+  // whose slot closed while it waited.
+  assign head_dead = head_valid & ~taken & ~(|head_request);
+  assign advance = taken | ~head_valid | ~(|head_request);
+  assign head_load = advance & (held != 2'd0);
+  assign held_after = held - {1'b0, head_load};
 
-  // Tag bit 10 is reserved and not read
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic tag_bad(input [15:0] tag);
-    begin
-      tag_bad = (tag[15:14] == 2'd3) | (tag[13:11] > 3'd4) | (tag[9:0] > 10'd575);
-    end
-  endfunction
+  // Bank, slot, plane and local word from the tag
+  assign decoded = {oldest[66:64], oldest[79:78], oldest[77:75], oldest[73:67], oldest[63:0]};
 
-  function automatic [15:0] decode(input [15:0] tag);
-    begin
-      decode = {tag_bad(tag), tag[2:0], tag[15:14], tag[13:11], tag[9:3]};
-    end
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  // Bank one-hot, empty for a bad beat or a slot that is not open
-  function automatic [7:0] request(input [5:0] header, input [2:0] open);
-    reg [3:0] open_slots;
-    begin
-      open_slots = {1'b0, open};
-      request = (~header[5] & open_slots[header[1:0]]) ? (8'd1 << header[4:2]) : 8'd0;
-    end
-  endfunction
-
-  assign decoded = {decode(oldest[79:64]), oldest[63:0]};
-  assign next_header = {tag_bad(next_tag), next_tag[2:0], next_tag[15:14]};
+  assign head_keep_request = open_slots[head_entry[75:74]] ? (8'd1 << head_entry[78:76]) : 8'd0;
 
   // Requests of the head and of the oldest waiting beat after this edge. A
-  // beat written in this cycle gets its request one cycle later.
-  always @(*) begin
-    head_request_next = 8'd0;
-    if (head_load) begin
-      head_request_next = request(decoded[79:74], slot_open);
-    end else if (head_valid && !pop) begin
-      head_request_next = request(head_entry[79:74], slot_open);
-    end
-
-    second_request_next = 8'd0;
-    if (head_load) begin
-      if (count == 2'd2 || count == 2'd3) begin
-        second_request_next = request(next_header, slot_open);
-      end
-    end else if (count != 2'd0) begin
-      second_request_next = request(decoded[79:74], slot_open);
-    end
-  end
-
+  // beat written in this cycle gets its request one cycle later. The grant
+  // arrives late, so it only selects between requests made ready before it.
   always @(posedge clk) begin
     if (!reset_n) begin
       write_pointer  <= 2'd0;
-      read_pointer   <= 2'd0;
+      read_select    <= 3'b001;
+      header_select  <= 3'b001;
       count          <= 2'd0;
+      pending        <= 1'b0;
       head_valid     <= 1'b0;
       head_request   <= 8'd0;
       second_request <= 8'd0;
       ready_q        <= 1'b0;
-      drop           <= 1'b0;
+      accept_drop    <= 1'b0;
+      head_drop      <= 1'b0;
     end else begin
-      if (push) begin
-        write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
-      end
+      write_pointer <= write_next;
       if (head_load) begin
-        read_pointer <= read_next;
+        read_select   <= {read_select[1:0], read_select[2]};
+        header_select <= next_select;
       end
-      count          <= count_next;
-      head_valid     <= head_load | (head_valid & ~pop);
-      head_request   <= head_request_next;
-      second_request <= second_request_next;
-      ready_q        <= (count_next != 2'd3);
-      drop           <= head_drop;
+      count          <= held_after;
+      pending        <= push_kept;
+      head_valid     <= ~advance | (held != 2'd0);
+      head_request   <= advance ? oldest_request : head_keep_request;
+      second_request <= advance ? next_request : oldest_request;
+      accept_drop    <= push & ~keep;
+      head_drop      <= head_dead;
+
+      // The check arrives late, so it only selects the last term
+      ready_q <= ~((held_after == 2'd3) | (push_kept & (held_after == 2'd2)));
     end
+  end
+
+  // Only entries counted in held are read, so live needs no reset
+  always @(posedge clk) begin
+    live <= alive & entry_open;
   end
 
   clock_gate u_head_gate (

@@ -76,7 +76,8 @@ module charr_llr (
   wire [63:0]  second_request;
   wire [607:0] head_beat;
   wire [7:0]   taken;
-  wire [7:0]   drop;
+  wire [7:0]   accept_drop;
+  wire [7:0]   head_drop;
   wire [63:0]  grant;
   wire [7:0]   xbar_valid;
   wire [607:0] xbar_beat;
@@ -205,7 +206,8 @@ module charr_llr (
         .head_request   (head_request[8*c +: 8]),
         .second_request (second_request[8*c +: 8]),
         .head_beat      (head_beat[76*c +: 76]),
-        .drop           (drop[c])
+        .accept_drop    (accept_drop[c]),
+        .head_drop      (head_drop[c])
       );
 
       // A beat asks one bank only, so at most one grant bit is set
@@ -274,7 +276,7 @@ module charr_llr (
     .command_outcome (command_outcome),
     .slot_status     (slot_status),
     .emit_status     (emit_status),
-    .drop            (drop),
+    .drop            ({head_drop, accept_drop}),
     .bus_write       (bus_write),
     .bus_addr        (bus_addr),
     .bus_wdata       (bus_wdata),

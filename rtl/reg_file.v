@@ -21,7 +21,7 @@ module reg_file (
   input  wire [95:0] slot_status,
   input  wire [2:0]  emit_status,
 
-  input  wire [7:0]  drop,
+  input  wire [15:0] drop,
 
   output reg         bus_write,
   output reg  [15:0] bus_addr,
@@ -50,11 +50,11 @@ module reg_file (
   reg         ack_q;
   reg  [2:0]  phase;
 
-  reg  [3:0]  drop_total;
+  reg  [4:0]  drop_total;
   reg  [31:0] error_count;
 
   reg  [31:0] local_rdata;
-  reg  [3:0]  drop_sum;
+  reg  [4:0]  drop_sum;
 
   wire        input_clk;
   wire        cfg_clk;
@@ -65,7 +65,7 @@ module reg_file (
   wire        error_clear;
   wire [32:0] error_sum;
 
-  integer channel;
+  integer source;
 
   // ==========================================================================
   // Input registers
@@ -182,18 +182,18 @@ module reg_file (
   // ==========================================================================
 
   always @(*) begin
-    drop_sum = 4'd0;
-    for (channel = 0; channel < 8; channel = channel + 1) begin
-      drop_sum = drop_sum + {3'd0, drop[channel]};
+    drop_sum = 5'd0;
+    for (source = 0; source < 16; source = source + 1) begin
+      drop_sum = drop_sum + {4'd0, drop[source]};
     end
   end
 
   assign error_clear = (phase == REPLY) & write_q & (bus_addr == 16'h0001);
-  assign error_sum = {1'b0, error_count} + {29'd0, drop_total};
+  assign error_sum = {1'b0, error_count} + {28'd0, drop_total};
 
   always @(posedge clk) begin
     if (!reset_n) begin
-      drop_total  <= 4'd0;
+      drop_total  <= 5'd0;
       error_count <= 32'd0;
     end else begin
       drop_total <= drop_sum;

@@ -674,7 +674,7 @@ def case_commands(case):
     case.drain(64)
     case.status(1)
     case.emit(1, m.NOT_COMPLETE)
-    case.read(m.REG_ERROR_COUNT, at_most=24)
+    case.read(m.REG_ERROR_COUNT, at_most=32)
     case.write(m.REG_ERROR_COUNT, 0, 0)
     case.fill(1, 5, CONTENTION, 359, 1)
     case.poll_status(1)
