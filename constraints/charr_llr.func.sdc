@@ -78,23 +78,11 @@ set_output_delay {*}$outside -min 0   $register_out
 # Scan ports, east edge
 # ------------------------------------------------------------------------------
 
-# The scan ports keep the budget of the channel ports, and are cut. scan_en is
-# held low in this mode, so no scan flip-flop loads its scan input and the
-# chain outputs carry nothing, but the cell views time the scan input whatever
-# the enable holds. The bank's equivalence run with scan_en held low shows
-# that its scan inputs reach no functional state. Shift timing is in the
-# shift mode's constraints.
-set scan_part 470
-
-set_input_delay  {*}$outside -max $scan_part [get_ports {scan_in*}]
-set_input_delay  {*}$outside -min 0          [get_ports {scan_in*}]
-set_output_delay {*}$outside -max $scan_part [get_ports {scan_out*}]
-set_output_delay {*}$outside -min 0          [get_ports {scan_out*}]
-
-# Functional mode: scan data paths are not used (see above)
-set_false_path -from [get_ports {scan_in*}]
-# Functional mode: chain outputs carry no functional data (see above)
-set_false_path -to [get_ports {scan_out*}]
+# The scan ports carry no data in this mode, since scan_en is held low, and the
+# specification budgets them in shift only. They are timed over the whole
+# period, so that every scan endpoint stays constrained without an exception.
+set_input_delay  {*}$outside 0 [get_ports {scan_in*}]
+set_output_delay {*}$outside 0 [get_ports {scan_out*}]
 
 # ------------------------------------------------------------------------------
 # Reset

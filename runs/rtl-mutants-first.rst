@@ -39,7 +39,7 @@ reset runs read every proposal, histogram bin and valley window after reset,
 the dies run emits all 64 dies and reads each proposal, and the collide and
 drop_rate runs stream every channel to its own bank at full rate with kept and
 dropped beats back to back. The drop_rate run then failed on the design and
-led to the acceptance drop (commit history, ``channel_skid.v``).
+led to the acceptance drop in ``channel_skid.v``.
 
 2 Result
 ========
