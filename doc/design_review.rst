@@ -11,11 +11,13 @@ CHARR-LLR Design Review
 ==========
 
 The plan was reviewed in two rounds by working concrete cases through it.
-Findings R1 to R11 come from the first round and S1 to S5 from the second,
-and every fix stands in the CHARR-LLR Design Specification except that of
-S4, which stays open until the first power-grid analysis. The findings are
-listed below. A run marked planned has not been made yet, and its result
-will be in the run records.
+Findings R1 to R11 come from the first round and S1 to S5 from the second.
+T1 and T2 are faults of the plan that testing found later, the first by the
+testbench and the second by a directed test. Every fix stands in the
+CHARR-LLR Design Specification except that of S4, which stays open until
+the first power-grid analysis. The findings are listed below. A run marked
+planned has not been made yet, and a run that passes names its record.
+Faults of the RTL alone are left to the run records.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +41,7 @@ will be in the run records.
        word and is free for writes in three cycles of four. The latency
        stays at 8 cycles.
      - ``overlap`` run, writes to every plane macro between the reads of
-       one word, checked cell by cell (planned)
+       one word, checked cell by cell. Passes (``rtl-bench-first``).
    * - R2
      - serious
      - An ``EMIT`` was acknowledged only on acceptance. A slot left one
@@ -51,7 +53,7 @@ will be in the run records.
        ``reg_rdata``. A slot status register and an abort command are
        added, and the latency counts from an accepting acknowledge.
      - ``commands`` run, every command in every slot state and a slot one
-       beat short then aborted (planned)
+       beat short then aborted. Passes (``rtl-bench-first``).
    * - R3
      - serious
      - The gather stages saw the registered hold one cycle before the
@@ -62,7 +64,8 @@ will be in the run records.
        register, so every emission stage freezes and resumes at the same
        edge.
      - ``stall`` run, ``llr_ready`` low for one cycle, every other cycle
-       and for long stretches, every word and tag checked (planned)
+       and for long stretches, every word and tag checked. Passes
+       (``rtl-bench-first``).
    * - R4
      - serious
      - The hold followed ``llr_ready``. A decoder that raises ready only
@@ -72,7 +75,8 @@ will be in the run records.
      - The hold is derived from the output buffer's credit, and
        ``llr_ready`` only pops the buffer.
      - ``late_ready`` run, ready low from before the ``EMIT``, with
-       ``emit_latency`` measured (planned)
+       ``emit_latency`` measured. Passes with a latency of 8
+       (``rtl-bench-first``).
    * - R5
      - serious
      - A hold starting in the cycle after a macro read lost that read,
@@ -80,32 +84,32 @@ will be in the run records.
        two table reads of an emission start had the same fault.
      - The plane word register loads only in cycles that are not frozen,
        and a read whose data would land in a frozen cycle is issued again
-       when the hold clears.
+       once, in the first cycle after the hold.
      - ``stall`` run, holds starting in every phase of a word and in
-       cycles 2 to 4 of a start (planned)
+       cycles 2 to 4 of a start. Passes (``rtl-bench-first``).
    * - R6
      - minor
      - ``chN_ready`` comes from a register, so it stayed high in the first
        cycle of the synchronized reset, and a beat accepted then was
        lost.
-     - Each ready and acknowledge output is ANDed with the inverse of the
-       synchronized reset.
+     - Each ready, acknowledge and valid output is gated by the reset copy
+       of its port group, which enters reset with the synchronized reset.
      - ``reset`` run, a beat offered in every cycle from ``rst_n`` falling
        until two cycles after the banks are in reset, and in the first
-       cycle after reset (planned)
+       cycle after reset. Passes (``rtl-bench-first``).
    * - R7
      - minor
      - A ``LANES`` of 9 to 15 does not split a 64-cell word into 16-cell
        segments, so the output word cannot be built.
      - ``LANES`` is 8 or 16.
-     - First synthesis at 16 lanes, recorded in the run records (planned)
+     - First synthesis at 16 lanes, 10,707 cells (``bank-place-1``)
    * - R8
      - minor
      - At 8 lanes the last word less the first, plus one, gives 575
        cycles for a slot instead of 576.
      - ``slot_cycles`` adds 16 / ``LANES`` to the difference.
      - ``FIGURE slot_cycles`` of the ``workload`` run against the model's
-       count (planned)
+       count. Gives 288 (``rtl-bench-first``).
    * - R9
      - minor
      - Table words are 64 bits wide and the register port 32, and the
@@ -115,7 +119,8 @@ will be in the run records.
      - Each bank keeps the low half and writes the whole word with the
        high half, and holds a colliding write in a one-entry register.
      - ``config`` run, both halves in both orders, and a write in the
-       start cycles of an emission of that die (planned)
+       start cycles of an emission of that die. Passes
+       (``rtl-bench-first``).
    * - R10
      - minor
      - With the bank fed along its whole M5 straps and the top loaded at
@@ -134,7 +139,8 @@ will be in the run records.
        group and toggled while idle, against the 15% idle limit.
      - Each port group and pipeline register is gated by its own valid.
      - Idle power run, with the ten largest idle contributors listed
-       (planned)
+       (planned). The ``idle`` bench run that gives its activity passes
+       (``rtl-bench-first``).
    * - S1
      - serious
      - With the decoder stalled over the end of a slot, an emission could
@@ -145,24 +151,26 @@ will be in the run records.
        is refused as BUSY until then, so every emission starts with an
        empty buffer.
      - ``commands`` run, ``EMIT`` while the last words of a slot wait in
-       the buffer (planned)
+       the buffer. Passes (``rtl-bench-first``).
    * - S2
      - serious
      - An abort of a slot during its own emission was undefined.
      - ``SLOT_ABORT`` of an EMITTING slot is refused as IN_EMISSION, and
        ``SLOT_OPEN`` is refused unless the slot is FREE.
-     - ``commands`` run, every command in every slot state (planned)
+     - ``commands`` run, every command in every slot state. Passes
+       (``rtl-bench-first``).
    * - S3
      - serious
      - Beats accepted before an abort could still reach a bank after the
        slot was reopened and be counted toward it.
-     - An aborted slot is ABORTING while beats of the slot are dropped at
-       the channel heads. Once no such beat is left in the crossbar
-       registers, a clear command makes each bank drop the beats of the
+     - An aborted slot is ABORTING while beats of the slot are dropped in
+       the channels. Once every beat granted before the abort has reached
+       its bank, a clear command makes each bank drop the beats of the
        slot it still holds and zero its count. The slot is FREE within 64
        cycles.
      - ``commands`` run, an abort at once followed by a reopen under
-       channel contention, then a full fill and emission (planned)
+       channel contention, then a full fill and emission. Passes
+       (``rtl-bench-first``).
    * - S4
      - minor
      - The top's IR-drop analysis had no load for the standard cells of
@@ -178,4 +186,29 @@ will be in the run records.
        meantime.
      - The slot stays EMITTING until the proposal is written, and the
        finder takes its own copy of the die and page type at readout.
-     - ``commands`` run, proposal read as the slot turns FREE (planned)
+     - ``commands`` run, proposal read as the slot turns FREE. Passes
+       (``rtl-bench-first``). The ``dies`` run repeats the read for every
+       die and has no run record yet.
+   * - T1
+     - serious
+     - A beat to be dropped took its channel's head register for a cycle
+       before it was dropped. With kept and dropped beats alternating on
+       every channel, each channel was not ready one cycle in three,
+       against one beat per cycle in the interface.
+     - A beat with a bad slot, plane or beat index, or for a slot that is
+       not open, is dropped in the cycle it is accepted and takes no
+       entry. Only a beat whose slot left OPEN while it waited is dropped
+       at the head.
+     - ``drop_rate`` run, kept and dropped beats back to back on every
+       channel at one beat per cycle. No run record yet.
+   * - T2
+     - serious
+     - A beat of an aborted slot that waited behind a stalled head was
+       checked only when it reached the head. If the slot had been opened
+       again by then, the beat passed the check and was written into the
+       reopened slot.
+     - Every waiting beat carries a flag that is cleared in the first
+       cycle in which its slot is not open, and that stays clear after a
+       reopen. A beat whose flag is clear is dropped at the head.
+     - Directed test outside the testbench. No testbench run holds a head
+       stalled over an abort and reopen yet.

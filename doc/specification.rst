@@ -38,20 +38,26 @@ is not repeated here.
 The block is built in ASAP7 at 1.0625 GHz, a period of 941 ps, as two
 levels. The bank partition ``llr_bank`` is hardened once and placed eight
 times (``u_bank0`` to ``u_bank7``), and the top ``charr_llr`` holds the
-logic that is shared. Each bank holds one eighth of every slot. The
-planned sizes of the two levels are listed below.
+logic that is shared. Each bank holds one eighth of every slot. The planned
+and synthesized sizes of the two levels are listed below. The synthesized
+counts are in RVT and LVT cells, without the scan cells and buffers that
+layout adds.
 
-================ ========= ============ ========================= =========
-Level            Copies    Cells each   Macros each               Cells
-================ ========= ============ ========================= =========
-``charr_llr``    1         17,000       none                      17,000
-``llr_bank``     8         24,000       5 ``fakeram_256x64``,     192,000
-                                        1 ``fakeram7_128x64``
-Total                                   48 macros                 209,000
-================ ========= ============ ========================= =========
+================ ====== ========== =========== ========= ==================
+Level            Copies Planned    Synthesized Ceiling   Run
+================ ====== ========== =========== ========= ==================
+``charr_llr``    1      17,000     26,400      34,000    ``top-place-4``
+``llr_bank``     8      24,000     10,707      48,000    ``bank-place-1``
+Total                   209,000    112,100
+================ ====== ========== =========== ========= ==================
 
-The cell counts are estimates. The sign-off limits allow twice each figure
-as a ceiling (34,000 for the cells of the top and 48,000 for a bank).
+Each bank also holds five ``fakeram_256x64`` and one ``fakeram7_128x64``,
+48 macros in all. The planned counts were estimates, and the ceilings are
+twice the planned figures, applied to the synthesized netlist. The bank
+came out at less than half of its estimate and the top at about one and a
+half times its own, within its ceiling. The top's figure is rounded to
+the hundred and leaves out its eight bank instances. Placement repair took the top to 33,768 cells in
+``top-place-4``.
 
 1.3 Lane count
 --------------
@@ -66,10 +72,14 @@ At 16 lanes the eight banks give 8 x 16 = 128 cells per cycle, which fills
 one 512-bit output word per cycle and uses the full rate of the output
 port. A slot of 36,864 cells is then emitted in 36,864 / 128 = 288 cycles,
 or 271 ns. At 8 lanes a bank needs two cycles per output word, and a slot
-takes 576 cycles. The delivered value is planned at 16 and reported in
-``ID`` (CHARR-LLR Interface Specification, section 6.2). The count is
-settled by the first synthesis. Of 16 and 8, the value whose bank comes
-nearest the planned 24,000 cells is kept.
+takes 576 cycles.
+
+``LANES`` is 16, and ``ID`` reports it (CHARR-LLR Interface Specification,
+section 6.2). The rule was to keep whichever of 16 and 8 brings the bank
+nearest the planned 24,000 cells. The first synthesis at 16 lanes gave
+10,707 cells (``bank-place-1``). At 8 lanes the lane logic halves, so the
+bank can only move further from the estimate, and 8 lanes was not
+synthesized.
 
 2 Data organization
 ===================
@@ -142,18 +152,32 @@ joins two cycles into one word, so the word format does not change.
 3.1 Ingress and crossbar
 ------------------------
 
-Each channel input is captured in a two-entry skid register at the south
-edge, so ``chN_ready`` comes straight from a register. When a beat reaches
-the head of its channel's register, its tag is checked against the drop
-rules of the CHARR-LLR Interface Specification, section 3.2, and a beat
-that fails them is dropped there and counted in ``ERROR_COUNT``.
+Each channel has an input buffer of three entries and a head register at
+the south edge. ``chN_ready`` is a register, gated by the channel's own
+reset (section 3.6). A beat is checked in the cycle in which it is
+accepted, against the drop rules of the CHARR-LLR Interface Specification,
+section 3.2. A beat with a bad slot, plane or beat index, or for a slot
+that is not open, is dropped there and takes no entry. Every waiting beat
+carries a flag that is cleared in the first cycle in which its slot is not
+open, and stays clear if the slot is opened again. A beat whose flag is
+clear is dropped when it reaches the head register, which costs its
+channel one cycle. A channel therefore holds at most four kept beats, and
+accepts one beat per cycle with any mix of kept and dropped beats. Every
+drop is counted in ``ERROR_COUNT``, and a channel can drop two beats in one
+cycle, one at acceptance and one at the head.
 
-For each bank, a round-robin arbiter chooses one of the channels whose
-head beat is addressed to that bank, and the 8:1 selection is made in the
-south strip below the bank's column. A beat for a north-row bank is
-registered once more in the channel between the rows. A bank accepts one
-beat per cycle, so the eight channels can deliver at most eight beats per
-cycle in total.
+The bank that a beat asks for is decoded when the beat is written, and
+each channel registers the requests of its head beat and of its oldest
+waiting beat. For each bank, a round-robin arbiter in the south strip below
+the bank's column registers its grant. A channel whose head was granted in
+the previous cycle is represented by its second request, so a channel
+can be granted in consecutive cycles. The registered grant selects the
+head beat into the bank's beat register, and a beat for a north-row bank
+is registered once more in the channel between the rows. Each arbiter
+registers its bank's ``in_ready``, so up to four beats chosen before the
+registered ready fell still reach the bank. A bank accepts one beat per
+cycle, so the eight channels can deliver at most eight beats per cycle in
+total.
 
 A bank writes beats into its plane macros from a small write buffer in any
 cycle in which the emission does not read the macro. An emission reads all
@@ -174,7 +198,11 @@ sustained rate is set by ingress.
 
 The slot states and the outcome of each command in each state are given in
 the CHARR-LLR Interface Specification, section 4. The sequencer in the
-west strip carries them out as follows.
+west strip carries them out as follows. The sequencer registers the type
+and fields of a command before it decides the outcome, so that the write
+data bus stays out of the decision path. The acknowledge comes one cycle
+later for it. The emission latency of section 3.3 does not change, since
+it is counted from the acknowledge.
 
 ``SLOT_OPEN`` is accepted only for a FREE slot, and is refused as NOT_FREE
 otherwise. The sequencer records the die, page type and codeword id, sends
@@ -201,22 +229,28 @@ With ``llr_ready`` held high the last word is taken at cycle 8 + 287 =
 follow it.
 
 ``SLOT_ABORT`` moves an OPEN or COMPLETE slot to ABORTING and is refused
-as IN_EMISSION for an EMITTING slot. From the abort on, beats of the slot
-are dropped at the channel heads and counted, like any beat of a slot that
-is not OPEN. The sequencer then watches the slot fields of the crossbar
-registers. When none of them holds a beat of the slot, it sends a clear
-command, on which each bank drops the beats of that slot still in its
-write buffer, sets the slot's count to zero and clears ``slot_full`` for
-it. The slot becomes FREE within 64 cycles of the abort. A beat accepted
-before an abort is thus never counted toward a later use of the slot.
+as IN_EMISSION for an EMITTING slot. From the acknowledge on, beats of
+the slot are dropped at acceptance, and beats that were waiting in the
+channel buffers are dropped at the heads (section 3.1). The slot is
+ABORTING two cycles after the decision. The last beat granted before then
+is in its bank's port register five cycles after the decision. The
+sequencer issues the clear two cycles after the slot became ABORTING, so
+that the clear reaches the bank port registers no earlier than seven cycles
+after the decision, behind every beat already granted. On the clear each
+bank drops the beats of that slot still in its write buffer, sets the
+slot's count to zero and clears ``slot_full`` for it. The sequencer then
+waits eight cycles for ``slot_full`` to settle, and the slot becomes FREE
+within 64 cycles of the abort even when commands delay the clear. A beat
+accepted before an abort is thus never counted toward a later use of the
+slot.
 
 3.3 Emission pipeline and latency
 ---------------------------------
 
 The sequencer broadcasts a start command with the slot, page type and die,
 and all banks run the same pipeline from it in lockstep. The first word
-therefore reaches the output at the same cycle from each bank. The planned
-schedule is given below. Cycle 0 is the cycle in which ``reg_ack`` accepts
+therefore reaches the output at the same cycle from each bank. The schedule
+is given below. Cycle 0 is the cycle in which ``reg_ack`` accepts
 the ``EMIT``, and each row names the register whose output is valid in
 that cycle.
 
@@ -244,8 +278,10 @@ The budget adds up as two cycles to reach the banks, two for the macro
 read and its capture, one each for the region and LLR lookups, and two to
 gather the word at the north edge, eight cycles in all. Against the limit
 of 10 cycles this leaves two cycles, which can absorb an extra register in
-the broadcast or the gather if placement calls for one. At 8 lanes the
-gather joins two cycles and the first word is planned at cycle 9.
+the broadcast or the gather if placement calls for one. Every run of the
+testbench on the RTL gave an ``emit_latency`` of 8 (``rtl-bench-first``).
+At 8 lanes the gather joins two cycles and the first word is planned at
+cycle 9.
 
 Each plane macro is read once per local word, and the data are captured in
 a 5 x 64-bit plane word register in the following cycle. The lane-group
@@ -274,10 +310,12 @@ The hold is registered in the north strip and again at each bank's
 register. The gather registers in the top act on a copy of the north strip
 register delayed by one more register. All emission stages in the banks
 and in the top therefore freeze and resume at the same clock edge, and no
-word is lost or repeated. A macro read whose data would arrive in a frozen
-cycle is issued again once the hold clears, and the plane word register
-loads only in cycles that are not frozen. This includes the two table
-reads of an emission start. With ``llr_ready`` held high the buffer holds
+word is lost or repeated. The plane word register loads only in cycles
+that are not frozen, so a macro read whose data arrive in a frozen cycle is
+lost. The bank issues it once more in the first cycle after the hold, and
+the stages behind it take one empty cycle. This includes the two table
+reads of an emission start. No read is made while frozen, so ingress
+writes go on through a long hold. With ``llr_ready`` held high the buffer holds
 at most one word and the output runs at one word per cycle.
 
 3.5 Histogram and valley finder
@@ -304,12 +342,29 @@ copy, so a change to the slot registers cannot redirect the write.
 --------------------------------
 
 ``rst_n`` is synchronized in two stages in the west strip. The
-synchronized reset is distributed to the top's logic and reaches each bank
-through two more registers, so the banks enter and leave reset two cycles
-after the top. Each ready and acknowledge output, and ``llr_valid``, is
-its register ANDed with the inverse of the synchronized reset. It falls in
-the first cycle of reset and rises only once all banks are out of reset,
-so no port accepts a transfer while the logic behind it is still in reset.
+synchronized reset reaches each bank through one register in the top and
+the bank's own port register, so the banks enter and leave reset two
+cycles after it. The top's logic does not take the synchronized reset
+directly. Each port group has its own registered copy, placed at the port,
+which resets the logic behind the port and gates its ready, acknowledge or
+valid output. The port groups and their copies are listed below.
+
+=========================== ======================== =======================
+Port group                  Reset copy               Output gated
+=========================== ======================== =======================
+Channel ``N``               ``channel_reset_n[N]``   ``chN_ready``
+Crossbar and row gap        ``crossbar_reset_n``     none
+Register port, sequencer,   ``west_reset_n``         ``reg_ack``
+broadcast
+Gather, output buffer,      ``north_reset_n``        ``llr_valid``
+histogram, proposals
+Bank ``b``                  ``bank_reset_n[b]``      none (bank in reset)
+=========================== ======================== =======================
+
+The copies of the top sample the first synchronizer stage, so they enter
+reset in the same cycle as the synchronized reset. A release register
+holds them in reset until the cycle in which the banks leave it. No port
+therefore accepts a transfer while the logic behind it is still in reset.
 The timing seen at the ports is given in the CHARR-LLR Interface
 Specification, section 7.
 
@@ -327,8 +382,8 @@ Registers are clock-gated by group, as follows:
   its valid
 - the lane pipeline, the histogram counters, the region maps and the
   active table register in each bank
-- the channel skid registers, the output buffer entries and the proposal
-  entries in the top
+- the channel input buffer entries and head registers, the output buffer
+  entries and the proposal entries in the top
 - each macro, by its chip enable
 
 With no traffic only the clock tree up to the gates and the valid
@@ -340,93 +395,51 @@ banks. The ratio must be at most 15%.
 4 Floorplan
 ===========
 
-4.1 Bank outline
-----------------
+4.1 Outlines
+------------
 
 The bank outline is sized for a utilization of 54% at the floorplan,
-counted as standard-cell and macro area over the core area. The macro
-areas are as follows.
+counted as standard-cell area (with the scan cells that replace the
+flip-flops) and macro area over the core area. The plan sized it from the
+estimate of 24,000 cells at 0.125 um2 each. The flow sizes it from the
+synthesized netlist instead, and the smaller netlist gave a smaller bank.
+The top is a 1.2:1 rectangle around two rows of four banks, with strips
+for its own logic on the west, south and north sides and channels between
+the banks. The planned and built outlines are listed below.
 
-===================== ================ ============ ========== ============
-Macro                 Size (um)        Area (um2)   Per bank   Area (um2)
-===================== ================ ============ ========== ============
-``fakeram_256x64``    16.72 x 42.0     702.2        5          3,511.2
-``fakeram7_128x64``   16.72 x 21.6     361.2        1          361.2
-Total                                                          3,872.4
-===================== ================ ============ ========== ============
+========================== ================ ===================== ================
+Figure                     Planned          Built                 Run
+========================== ================ ===================== ================
+Bank die                   86 x 148 um      77.76 x 142.56 um     ``bank-place-1``
+Bank utilization           54%              54.00%                ``bank-place-1``
+Top die                    395 x 330 um     388.80 x 324.00 um    ``top-place-4``
+Gap between bank columns   12 um            8.64 um               ``top-place-4``
+Gap between bank rows      12 um            4.32 um               ``top-place-4``
+========================== ================ ===================== ================
 
-With an estimated average of 0.125 um2 per standard cell, the 24,000 cells
-take 3,000 um2. Cells and macros together are 6,872 um2, and at 54% the
-core must be 6,872 / 0.54 = 12,727 um2. The outline is planned at 86 x 148
-um (12,728 um2). The height comes from the west macro column, whose three
-plane macros stack to 3 x 42.0 = 126 um, leaving room for the pin rows and
-the halos above and below. Between the two macro columns, 86 - 2 x 16.72 =
-52.6 um of width is left for the datapath. The outline is recomputed from
-the synthesized area, and the measured utilization is recorded in the run
-records.
+The arithmetic behind the built outlines, the placement of macros, banks
+and pins, and the channels are given in the CHARR-LLR Floorplan Note.
 
-The macros stand in two columns against the core's west and east edges.
-Their signal pins lie on their west edges, so the three plane macros of
-the west column are mirrored to face the datapath in the middle, and the
-east column (two plane macros and the table macro) keeps its pins facing
-west without mirroring. The pin sides of the bank are listed below.
-
-======== ===================================================== ==========
-Edge     Ports                                                 Pins
-======== ===================================================== ==========
-south    ``in_``, ``cmd_``, ``cfg_``, ``slot_full``,           142
-         ``clk`` (middle), ``rst_n``, scan
-north    ``emit_hold``, ``llr_``, ``hist_``                    80
-======== ===================================================== ==========
-
-The 142 south pins on 86 um leave about 0.6 um per pin, and the north pins
-more than 1 um. The bank routes on M1 to M5, which leaves M6 and M7 over
-it free for the top.
-
-4.2 Top outline
----------------
+4.2 Top organization
+--------------------
 
 The banks stand in two rows of four in orientation R0. Column ``c`` holds
 bank ``2c`` in the south row and bank ``2c+1`` in the north row, so the
 LLR outputs of column ``c`` reach the north edge directly above it and
-``llr_data[128c+127:128c]`` runs in lane order from west to east. No gap
-between banks is wider than 12 um. The bank array is therefore
+``llr_data[128c+127:128c]`` runs in lane order from west to east.
 
-- 4 x 86 + 3 x 12 = 380 um wide, and
-- 2 x 148 + 12 = 308 um tall.
-
-The logic of the top stands in three strips around the array. The west
-strip holds the register port, the register file, the sequencer and the
-reset synchronizer. The south strip holds the channel skid registers, the
-arbiters and the crossbar. The north strip holds the gather registers of
+The logic of the top stands in three strips around the array and in the
+channel between the rows. The west strip holds the register port, the
+register file, the sequencer, the broadcast and the reset synchronizer. The
+south strip holds the channel input buffers, the arbiters and the beat
+registers of the crossbar. The north strip holds the gather registers of
 the north row, the output buffer, the histogram reduction, the valley
 finder and the proposal table. The channel between the rows holds only the
-crossbar registers for the north row and the gather registers of the south
-row.
-
-A west strip of 15 um gives a width of 395 um, and the 1.2:1 outline then
-needs a height of 395 / 1.2 = 329 um, rounded to 330 um. This leaves 22 um
-for the south and north strips together. The strips cover 395 x 330 - 380
-x 308 = 13,310 um2, while the top's 17,000 cells take about 2,125 um2 at
-0.125 um2 each. The strips are thus planned at about 16% density, which
-leaves room for the buffering of the crossbar and gather wires. Each
-channel's head beat (64 data bits and 12 bits of slot, plane and local
-word) runs the full width of the array to the eight selections, more than
-600 horizontal wires in all. These are planned on M6 over the south row,
-since the south strip alone does not have the tracks for them.
-
-The top-level pins by edge are listed below.
-
-======== ============================================== ======== ==========
-Edge     Ports                                          Pins     um per pin
-======== ============================================== ======== ==========
-south    ``chN_`` in channel order from the west        656      0.60
-north    ``llr_`` in lane order from the west           530      0.75
-west     ``reg_``, ``clk`` (middle), ``rst_n``          85       3.9
-east     ``scan_en``, ``scan_in``, ``scan_out``         33       10
-======== ============================================== ======== ==========
-
-The top routes on M1 to M7. Top-level wires cross the banks on M6 and M7.
+row gap registers of the crossbar and the gather registers of the south
+row. The channel ports lie on the south edge in channel order, the LLR
+output on the north edge, the register port on the west edge and the scan
+ports on the east edge. The banks route on M1 to M5 and the top on M1 to
+M7.
 
 5 Power grid
 ============
@@ -436,7 +449,7 @@ The top routes on M1 to M7. Top-level wires cross the banks on M6 and M7.
 
 Each bank has M1 and M2 rails along its cell rows and vertical M5 straps
 over the whole outline, and the M5 straps are its supply pins. Every macro
-has its own connection from its M4 supply stripes up to the M5 straps that
+has its own connection from its M4 supply pins up to the M5 straps that
 cross it, so that no macro draws its current through the cell rails. The
 top adds horizontal M6 and vertical M7 straps over the whole die, and
 joins M6 to the M5 straps of each bank wherever they cross.
@@ -446,8 +459,9 @@ interface. The drop analysis of the bank is fed only at the crossings of
 its M5 straps with those M6 straps. The strap metal between a crossing and
 the load is then in the bank analysis alone, and no piece of strap falls
 between the two analyses. The top is fed where an assumed chip-level M8
-grid of 25 um pitch crosses its M7 straps. Across the 330 um height that
-grid gives about 13 horizontal M8 lines.
+grid of 25 um pitch crosses its M7 straps. Across the 324 um height that
+grid gives about 13 horizontal M8 lines. The pitches and offsets of both
+levels are given in the CHARR-LLR Floorplan Note.
 
 5.2 Drop budget
 ---------------
@@ -477,14 +491,13 @@ levels are in the run records, and their sum is judged against 2.5%.
 ==========
 
 The block has one clock, ``clk``, at 1.0625 GHz in ``func`` and 100 MHz in
-``shift``. It enters at the middle of the west edge. A trunk runs to the
-centre of the die and feeds an H-tree to the eight bank clock pins, which
-lie at the middle of each bank's south edge, and to the three strips. Each
-bank builds its own tree when it is hardened. The tree to the registers of
-the top is delayed to match the insertion delay that the bank timing views
-report, so that the registers at both ends of a bank port see the same
-clock. Skew at the registers of the top-level and bank port is checked in
-flat timing.
+``shift``. It enters at the middle of the west edge and reaches each bank
+at the middle of the bank's south edge. Each bank builds its own tree when
+it is hardened, and the tree of the top is to be matched to the insertion
+delay of the bank's timing view, so that the registers at both ends of a
+bank port see the same clock. The clock structure is given in the
+CHARR-LLR Floorplan Note, section 4. Skew at the port registers of both
+levels is checked in flat timing.
 
 7 Timing targets and budgets
 ============================
@@ -527,20 +540,14 @@ external delay and the 28 ps setup uncertainty.
 ============================== =========================================
 Path                           Time inside the block
 ============================== =========================================
-Channel input to skid register 941 - 470 - 28 = 443 ps
+Channel input to input buffer  941 - 470 - 28 = 443 ps
 Output buffer to ``llr_data``  941 - 376 - 28 = 537 ps
 Register port, in and out      941 - 518 - 28 = 395 ps
 ============================== =========================================
 
 Each bank port is a register with no logic between the pin and the
-flip-flop, so the two levels can be budgeted apart. The top's part of
-every crossing starts at 60% of the period, 565 ps, written at the bank as
-its input and output delay. The bank then keeps 941 - 565 - 28 = 348 ps,
-which a path from a pin to a register needs only a small part of. The
-longest planned crossings are the start broadcast to the farthest bank and
-each channel's beat to the farthest column, both over 300 um. The final
-figures follow from the top's placement and are written into the bank's
-sign-off configuration.
+flip-flop, so the two levels can be budgeted apart. The bank's port budgets
+are given in the CHARR-LLR Floorplan Note, section 5.
 
 8 Verification
 ==============
@@ -573,20 +580,26 @@ Run              Contents
                  for long stretches, with holds starting in every phase of
                  a word and in cycles 2 to 4 of a start.
 ``late_ready``   ``llr_ready`` low from before the ``EMIT``, with the
-                 latency measured.
+                 latency measured, and low for longer than a slot while
+                 another slot is filled.
 ``commands``     Every command in every slot state, a slot one beat short
                  and then aborted, an ``EMIT`` while the previous slot's
                  last words wait in the buffer, an abort at once followed
                  by a reopen under contention, and a proposal read as the
                  slot turns FREE.
 ``reset``        Reset in mid-traffic and mid-emission, a beat offered in
-                 every cycle around reset entry, and an access in the first
-                 cycle after reset.
+                 every cycle around reset entry, an access in the first
+                 cycle after reset, and every status, proposal, histogram
+                 and window register read after reset.
 ``config``       Table halves in both orders, and table and map writes in
                  the start cycles of an emission of that die and page type.
 ``collide``      Every channel sending to one bank, other collision
                  patterns, and error beats.
 ``valley``       Windows with ties, ``lo`` over ``hi`` and disabled.
+``dies``         Every die emitted once, with its proposal read as its
+                 slot turns FREE, and all 64 proposals read at the end.
+``drop_rate``    Kept and dropped beats back to back on every channel, at
+                 one beat per cycle and without contention.
 ================ ==========================================================
 
 Sign-off runs the testbench on the RTL and the netlists, with coverage
@@ -597,6 +610,6 @@ through every chain, a short four-state simulation after reset in which
 no control output is unknown, skew at the port registers, bank
 utilization, channel width, SLVT share, idle power against the workload,
 the sum of the static drops of the two levels, and the floorplan targets
-of section 4. Measured figures are in the run
-records, and figures in this document are planned or estimated unless it
-says otherwise.
+of section 4. Measured figures are in the run records, and figures in
+this document are planned or estimated unless it names the run that made
+them.
