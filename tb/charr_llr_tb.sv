@@ -51,8 +51,10 @@ module charr_llr_tb;
   localparam logic [7:0] OP_ACCEPTS    = 8'h0D;
   localparam logic [7:0] OP_FIRST_LOW  = 8'h0E;
   localparam logic [7:0] OP_RATE       = 8'h0F;
+  localparam logic [7:0] OP_EDGE       = 8'h10;
 
-  localparam logic [15:0] ADDR_EMIT = 16'h0012;
+  localparam logic [15:0] ADDR_ERROR_COUNT = 16'h0001;
+  localparam logic [15:0] ADDR_EMIT        = 16'h0012;
 
   // ---------------------------------------------------------------------------
   // Ports of the design
@@ -170,6 +172,20 @@ module charr_llr_tb;
   int          rate_min;
   int          rate_beats [CHANNELS];
   int          rate_prints;
+
+  // acknowledge-edge stream
+  logic        edge_armed;
+  int          edge_channel;
+  logic        edge_count_early;
+  logic        edge_step_index;
+  logic [79:0] edge_early;
+  logic [79:0] edge_final;
+  logic        edge_final_shown;
+  int          edge_ack;
+  int          edge_early_shown;
+  int          edge_early_taken;
+  int          edge_early_last;
+  int          edge_dropped;
 
   // register driver
   typedef enum int {REG_IDLE, REG_WAIT, REG_DROP} reg_state_t;
@@ -330,9 +346,16 @@ module charr_llr_tb;
           late_accepts++;
         end
         ch_valid[c] = 1'b0;
+        if (edge_armed && c == edge_channel) begin
+          edge_taken(cycle - 1);
+        end
       end
 
-      if (!ch_valid[c] && queue_head[c] != queue_tail[c]) begin
+      if (edge_armed && c == edge_channel) begin
+        if (!ch_valid[c]) begin
+          edge_present(c);
+        end
+      end else if (!ch_valid[c] && queue_head[c] != queue_tail[c]) begin
         {ch_tag[c], ch_data[c]} = queue_mem[c][queue_head[c] % QUEUE_DEPTH];
         queue_head[c]++;
         ch_valid[c] = 1'b1;
@@ -370,6 +393,51 @@ module charr_llr_tb;
 
     if (rate_from >= 0 && queues_empty()) begin
       rate_end();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Acknowledge-edge stream
+  // ---------------------------------------------------------------------------
+
+  // A fresh early beat is offered in every cycle until the acknowledge is seen,
+  // since the acknowledge cycle cannot be told in advance. The final beat is
+  // offered in the acknowledge cycle itself.
+  task automatic edge_present(input int c);
+    logic [79:0] beat;
+    if (edge_ack < 0) begin
+      beat = edge_early;
+      if (edge_step_index) begin
+        beat[73:64] = beat[73:64] + 10'(edge_early_shown);
+      end
+      edge_early_shown++;
+    end else if (!edge_final_shown) begin
+      beat = edge_final;
+      edge_final_shown = 1'b1;
+    end else begin
+      return;
+    end
+    {ch_tag[c], ch_data[c]} = beat;
+    ch_valid[c] = 1'b1;
+  endtask
+
+  task automatic edge_taken(input int taken_cycle);
+    if (!edge_final_shown) begin
+      edge_early_taken++;
+      edge_early_last = taken_cycle;
+      return;
+    end
+    edge_armed = 1'b0;
+    $display("[%0d] acknowledge in cycle %0d: %0d early beats on channel %0d, last taken in cycle %0d, final beat taken in cycle %0d",
+             cycle, edge_ack, edge_early_taken, edge_channel, edge_early_last, taken_cycle);
+    if (edge_early_last != edge_ack - 1) begin
+      fail($sformatf("no early beat taken in cycle %0d, one cycle before the acknowledge", edge_ack - 1));
+    end
+    if (taken_cycle != edge_ack) begin
+      fail($sformatf("final beat taken in cycle %0d, not in the acknowledge cycle %0d", taken_cycle, edge_ack));
+    end
+    if (edge_count_early) begin
+      edge_dropped += edge_early_taken;
     end
   endtask
 
@@ -430,6 +498,9 @@ module charr_llr_tb;
           reg_result = reg_rdata;
           reg_done   = 1'b1;
           reg_state  = REG_DROP;
+          if (edge_armed && edge_ack < 0 && reg_write) begin
+            edge_ack = cycle;
+          end
           if (reg_write && reg_addr == ADDR_EMIT && reg_rdata == 32'd0) begin
             emission_accepted();
           end
@@ -647,13 +718,20 @@ module charr_llr_tb;
   // Operations
   // ---------------------------------------------------------------------------
 
+  // Early beats dropped at a SLOT_OPEN edge are known only to the bench
+  function automatic logic [31:0] read_expected();
+    return op_b + (op_a[19] ? 32'(edge_dropped) : 32'd0);
+  endfunction
+
   function automatic logic read_matches(input logic [31:0] value);
     logic [31:0] mask;
+    logic [31:0] want;
     mask = op_c;
-    if (op_a[18]) begin
-      return (value & mask) <= op_b;
+    want = read_expected();
+    if (op_a[18] || op_a[20]) begin
+      return (!op_a[18] || (value & mask) <= want) && (!op_a[20] || (value & mask) >= op_d);
     end
-    if (((value ^ op_b) & mask) == 32'd0) begin
+    if (((value ^ want) & mask) == 32'd0) begin
       return 1'b1;
     end
     return op_a[17] && (((value ^ op_d) & mask) == 32'd0);
@@ -717,6 +795,9 @@ module charr_llr_tb;
               fail($sformatf("op %0d write 0x%04h data %h: read data %h, want %h (mask %h)",
                              op_index, op_a[15:0], op_b, reg_result, op_c, op_d));
             end
+            if (op_a[15:0] == ADDR_ERROR_COUNT) begin
+              edge_dropped = 0;
+            end
             op_done();
           end
         end
@@ -730,13 +811,18 @@ module charr_llr_tb;
           end
         end else if (reg_done) begin
           reg_done = 1'b0;
+          if (op_a[20:18] != 3'd0) begin
+            $display("[%0d] read 0x%04h: %0d", cycle, op_a[15:0], reg_result);
+          end
           if (read_matches(reg_result)) begin
             op_done();
           end else if (op_a[16] && cycle - op_start < int'(op_d)) begin
             op_phase = 0;
           end else begin
-            fail($sformatf("op %0d read 0x%04h: %h, want %s%h (mask %h%s)", op_index, op_a[15:0],
-                           reg_result, op_a[18] ? "at most " : "", op_b, op_c, op_a[16] ? ", polled" : ""));
+            fail($sformatf("op %0d read 0x%04h: %h, want %s%h%s (mask %h%s)", op_index, op_a[15:0],
+                           reg_result, op_a[18] ? "at most " : "", read_expected(),
+                           op_a[20] ? $sformatf(" and at least %h", op_d) : "", op_c,
+                           op_a[16] ? ", polled" : ""));
             op_done();
           end
         end
@@ -810,6 +896,7 @@ module charr_llr_tb;
             ready_back      = 8'd0;
             release_checked = 1'b0;
             late_accepts    = 0;
+            edge_dropped    = 0;
             flush_queues();
             op_phase = 2;
           end
@@ -867,6 +954,28 @@ module charr_llr_tb;
         op_done();
       end
 
+      OP_EDGE: begin
+        int c;
+        c = int'(op_a[2:0]);
+        if (!edge_armed && reg_free() && queue_head[c] == queue_tail[c] && !ch_valid[c]) begin
+          edge_armed       = 1'b1;
+          edge_channel     = c;
+          edge_count_early = op_a[8];
+          edge_step_index  = op_a[9];
+          edge_early       = raw_mem[op_b][79:0];
+          edge_final       = raw_mem[op_c][79:0];
+          edge_final_shown = 1'b0;
+          edge_ack         = -1;
+          edge_early_shown = 0;
+          edge_early_taken = 0;
+          edge_early_last  = -1;
+          op_done();
+        end else if (cycle - op_start > 2000) begin
+          fail($sformatf("op %0d: channel %0d never free for the edge stream", op_index, c));
+          op_done();
+        end
+      end
+
       OP_ACCEPTS: begin
         if (late_accepts != int'(op_a)) begin
           fail($sformatf("%0d beats taken after the reset, want %0d", late_accepts, op_a));
@@ -915,6 +1024,9 @@ module charr_llr_tb;
     end
     if (rate_from >= 0) begin
       fail("full-rate stream still running at the end of the run");
+    end
+    if (edge_armed) begin
+      fail("edge stream still running at the end of the run");
     end
     if (op_word[96] && slot_cycles_max > 0) begin
       $display("FIGURE slot_cycles %0d", slot_cycles_max);
@@ -982,6 +1094,10 @@ module charr_llr_tb;
       rate_beats[c] = 0;
     end
     late_accepts        = 0;
+    edge_armed          = 1'b0;
+    edge_channel        = 0;
+    edge_ack            = -1;
+    edge_dropped        = 0;
     rate_from           = -1;
     rate_armed_at       = 0;
     rate_min            = 0;

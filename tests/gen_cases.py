@@ -38,12 +38,17 @@ OP_MARK = 0x0C
 OP_ACCEPTS = 0x0D
 OP_FIRST_LOW = 0x0E
 OP_RATE = 0x0F
+OP_EDGE = 0x10
 
 # llr_ready program modes
 LOW, HIGH, RANDOM, FOLLOW, MOSTLY, JUMP = 0, 1, 2, 3, 4, 15
 
 # An aborted slot is FREE within 64 cycles, seen through one more register read
 ABORT_POLL = 66
+
+# Edge beats of the acknowledge-cycle tests go on this channel
+EDGE_CHANNEL = 6
+ALL_ONES = (1 << 64) - 1
 
 # Schedules
 STEADY, RANDOM_ORDER, CONTENTION, ROTATION, PAIRS, OWN_BANK = range(6)
@@ -205,7 +210,7 @@ class Case:
             self.words.extend(self.model.emissions[-1].hex_lines())
         return value
 
-    def read(self, addr, alt=None, at_most=None):
+    def read(self, addr, alt=None, at_most=None, at_least=None, plus_early=False):
         value, mask = self.model.reg_read(addr)
         a = addr
         d = 0
@@ -215,6 +220,11 @@ class Case:
         if at_most is not None:
             a |= 1 << 18
             value = at_most
+        if plus_early:
+            a |= 1 << 19
+        if at_least is not None:
+            a |= 1 << 20
+            d = at_least
         self.op(OP_READ, a, value, mask, d)
 
     def poll(self, addr, timeout=4000):
@@ -316,6 +326,13 @@ class Case:
             self.raw_beats.append("%02x%04x%016x" % (channel, tag, data))
         self.op(OP_RAW, 0, start, len(beats))
 
+    def edge(self, channel, early, final, count_early, step_index):
+        """Stream early beats on one channel until the next write is acknowledged, then the final beat."""
+        start = len(self.raw_beats)
+        for tag, data in [early, final]:
+            self.raw_beats.append("%02x%04x%016x" % (channel, tag, data))
+        self.op(OP_EDGE, channel | (int(count_early) << 8) | (int(step_index) << 9), start, start + 1)
+
     def drain(self, extra=40, timeout=6000):
         self.op(OP_DRAIN, extra, 0, 0, timeout)
 
@@ -378,6 +395,11 @@ class Case:
 # ------------------------------------------------------------------------------
 
 DIES = [3, 21, 38, 60, 0, 63]
+
+
+def steady_beat(case, slot, image, position):
+    _, plane, _, index = case.schedules[STEADY][position]
+    return m.beat_tag(slot, plane, index), int(case.images[image][plane, index])
 
 
 def case_workload(case):
@@ -517,6 +539,40 @@ def case_stall(case):
         previous = number
     case.end_emission(12000)
     case.results(slots[previous % 3][2])
+
+    # Abort while beats wait for a contended bank and the decoder holds another slot's emission
+    case.write(m.REG_ERROR_COUNT, 0, 0)
+    case.open(0, 0, 3, 28)
+    case.fill(0, 8, STEADY)
+    case.poll_status(0)
+    case.ready([(LOW, 0)])
+    case.emit(0)
+    case.wait(20)
+    case.open(1, 1, 21, 29)
+    case.fill(1, 9, CONTENTION, 0, 1200)
+    case.wait(100)
+    case.flush()
+    case.drain(0)
+    case.abort(1)
+    case.reopen_after_abort(1, 2, 38, 30)
+
+    # Every beat again with other data, one beat of the contended bank held back
+    hole = 200
+    case.fill(1, 10, CONTENTION, 0, hole)
+    case.fill(1, 10, CONTENTION, hole + 1, IMAGE_BEATS - hole - 1)
+    case.drain(40, 8000)
+    case.status(1)
+    case.emit(1, m.NOT_COMPLETE)
+    case.read(m.REG_ERROR_COUNT, at_most=32)
+    case.fill(1, 10, CONTENTION, hole, 1)
+    case.poll_status(1)
+    case.ready([(HIGH, 0)])
+    case.end_emission()
+    case.results(3)
+    case.emit(1)
+    case.end_emission()
+    case.results(38)
+    case.read(m.REG_ERROR_COUNT, at_most=32)
     case.end()
 
 
@@ -682,6 +738,51 @@ def case_commands(case):
     case.end_emission()
     case.results(60)
     case.read(m.REG_ERROR_COUNT)
+
+    # A beat taken one cycle before the SLOT_OPEN acknowledge is dropped, one taken in it is kept
+    case.write(m.REG_ERROR_COUNT, 0, 0)
+    early_tag, early_data = steady_beat(case, 2, 6, IMAGE_BEATS - 2)
+    final_tag, final_data = steady_beat(case, 2, 6, IMAGE_BEATS - 1)
+    case.edge(EDGE_CHANNEL, (early_tag, early_data ^ ALL_ONES), (final_tag, final_data), True, False)
+    case.open(2, 0, 38, 24)
+    case.model.beat(final_tag, final_data)
+    case.fill(2, 6, STEADY, 0, IMAGE_BEATS - 2)
+    case.drain()
+    case.status(2)
+    case.emit(2, m.NOT_COMPLETE)
+    case.read(m.REG_ERROR_COUNT, plus_early=True)
+    case.raw([(EDGE_CHANNEL, early_tag, early_data)])
+    case.poll_status(2)
+    case.emit(2)
+    case.end_emission()
+    case.results(38)
+    case.read(m.REG_ERROR_COUNT, plus_early=True)
+
+    # A beat taken in the SLOT_ABORT acknowledge cycle is dropped and stays out of the reopened slot
+    case.write(m.REG_ERROR_COUNT, 0, 0)
+    case.open(0, 1, 21, 25)
+    case.fill(0, 7, STEADY, 0, 2000)
+    case.drain()
+    hole = next(j for j, entry in enumerate(case.schedules[STEADY]) if entry[1:] == (4, 0, 575))
+    noise = case.rng.integers(0, 1 << 63, 2)
+    final_tag = m.beat_tag(0, 4, 575)
+    case.edge(EDGE_CHANNEL, (m.beat_tag(0, 4, 0), int(noise[0])), (final_tag, int(noise[1])), False, True)
+    case.abort(0)
+    case.model.beat(final_tag, int(noise[1]))
+    case.reopen_after_abort(0, 2, 60, 26)
+    case.fill(0, 3, STEADY, 0, hole)
+    case.fill(0, 3, STEADY, hole + 1, IMAGE_BEATS - hole - 1)
+    case.drain()
+    case.status(0)
+    case.emit(0, m.NOT_COMPLETE)
+    # Early beats were kept at acceptance, and up to four of them may still be dropped at the head
+    case.read(m.REG_ERROR_COUNT, at_least=1, at_most=1 + 4)
+    case.fill(0, 3, STEADY, hole, 1)
+    case.poll_status(0)
+    case.emit(0)
+    case.end_emission()
+    case.results(60)
+    case.read(m.REG_ERROR_COUNT, at_least=1, at_most=1 + 4)
     case.end()
 
 
