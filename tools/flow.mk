@@ -64,15 +64,15 @@ endef
 # Layout flow
 # ------------------------------------------------------------------------------
 
-# $(call orfs,level,work folder,targets): stages of the flow on a netlist
-# that is already in place, so the flow never runs its own synthesis.
+# $(call orfs,level,work folder,targets[,settings]): stages of the flow on a
+# netlist that is already in place, so the flow never runs its own synthesis.
 orfs_results  = $(2)/results/asap7/$(1)/base
 define orfs
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(2)) \
 	  OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) \
 	  SYNTH_NETLIST_FILES=$(abspath $(call orfs_results,$(1),$(2)))/1_2_yosys.v \
-	  DONT_USE_CELLS='$(DONT_USE)' \
+	  DONT_USE_CELLS='$(DONT_USE)' $(4) \
 	  -o $(abspath $(call orfs_results,$(1),$(2)))/1_2_yosys.v \
 	  -o $(abspath $(call orfs_results,$(1),$(2)))/1_2_yosys.sdc \
 	  $(3)
@@ -122,15 +122,97 @@ define stage_def
 	  || { tail -20 $(2).log; exit 1; }
 endef
 
-# $(call views,level,work folder,sdc,vt list,macro libs): the abstract and a
-# timing view at each corner, each corner in a session of its own
+# $(call views,level,work folder,sdc,vt list,macro libs,database): the
+# abstract, the netlist, and a timing view and SPEF at each corner, each corner
+# in a session of its own
 VIEW_CORNERS := SS TT FF
 define views
 	mkdir -p $(2)/views
 	$(foreach corner,$(VIEW_CORNERS),\
-	VIEW_DB=$(call orfs_results,$(1),$(2))/3_place.odb VIEW_SDC=$(3) VIEW_CORNER=$(corner) \
+	VIEW_DB=$(6) VIEW_SDC=$(3) VIEW_CORNER=$(corner) \
 	VIEW_LIBS='$(call corner_libs,$(4),$(corner)) $(5)' VIEW_RC=$(PLATFORM_DIR)/setRC.tcl \
-	VIEW_LIB=$(2)/views/$(1)_$(corner).lib $(if $(filter SS,$(corner)),VIEW_LEF=$(2)/views/$(1).lef) \
+	VIEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEW_SPEF=$(2)/views/$(1)_$(corner).spef \
+	VIEW_LIB=$(2)/views/$(1)_$(corner).lib \
+	$(if $(filter SS,$(corner)),VIEW_LEF=$(2)/views/$(1).lef VIEW_NETLIST=$(2)/views/$(1).v) \
 	$(PNR) flow/common/views.tcl > $(2)/views/$(1)_$(corner).log 2>&1 \
 	  || { tail -20 $(2)/views/$(1)_$(corner).log; exit 1; };)
 endef
+
+# ------------------------------------------------------------------------------
+# Routed stages
+# ------------------------------------------------------------------------------
+
+# The bank's tree builder would spend skew on timing without a bound. 40 ps
+# keeps the port registers within 30 ps of the mean arrival.
+BANK_CTS_SETTINGS := CTS_ARGS='-max_skew 40'
+
+# The top's tree is bounded the same way. Without -no_insertion_delay it
+# balances the top's registers against each bank's clock pin plus the
+# insertion delay of the bank's view.
+TOP_CTS_SETTINGS  := CTS_ARGS='-max_skew 40'
+
+FILL_MASTERS := FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ \
+                DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_
+
+# $(call extract,database,spef): parasitics of a routed database
+define extract
+	EXTRACT_DB=$(1) EXTRACT_SPEF=$(2) EXTRACT_RC=$(PLATFORM_DIR)/setRC.tcl \
+	EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	$(PNR) flow/common/extract.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+endef
+
+# $(call eco,level,work folder,sdc,vt list,macro libs,database in,database out)
+define eco
+	mkdir -p $(2)/eco
+	$(call extract,$(6),$(2)/eco/input.spef)
+	ECO_DB=$(6) ECO_OUT=$(7) ECO_SDC=$(3) ECO_SPEF=$(2)/eco/input.spef ECO_REPORTS=$(2)/eco \
+	ECO_SLOW_LIBS='$(call corner_libs,$(4),SS) $(5)' ECO_FAST_LIBS='$(call corner_libs,$(4),FF) $(5)' \
+	ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_DONT_USE='$(DONT_USE)' \
+	ECO_SETUP_MARGIN=$(call config_value,$(1),ECO_SETUP_MARGIN) \
+	ECO_HOLD_MARGIN=$(call config_value,$(1),ECO_HOLD_MARGIN) \
+	MIN_ROUTING_LAYER=$(call config_value,$(1),MIN_ROUTING_LAYER) \
+	MAX_ROUTING_LAYER=$(call config_value,$(1),MAX_ROUTING_LAYER) \
+	FILL_CELLS='$(foreach vt,$(4),$(addsuffix $(call vt_tag,$(vt)),$(FILL_MASTERS)))' \
+	$(PNR) flow/$(1)/eco.tcl > $(2)/eco/eco.log 2>&1 || { tail -30 $(2)/eco/eco.log; exit 1; }
+	grep -E 'FLW-096[012]' $(2)/eco/eco.log
+endef
+
+# ------------------------------------------------------------------------------
+# Simulation of netlists and reset
+# ------------------------------------------------------------------------------
+
+SIM_EXE        := poppy
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS    := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 \
+                    SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020,$(CELL_MODEL_DIR)/asap7sc7p5t_$(group).v)
+
+# The clock gate of the RTL, and the primitives that its model uses
+GATE_MODELS    := $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                  $(CELL_MODEL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+
+# $(call simulate,log,top,defines,sources,library sources,plusargs): a
+# four-state run with timing checks and path delays off, its output in the
+# log. It is one shell command, so that a recipe can take its status.
+simulate = mkdir -p $(dir $(1)) && $(SIM_EXE) sim --top $(2) --threads $(THREADS) \
+             --build-threads $(THREADS) -nospecify $(addprefix -D,$(3)) $(4) \
+             $(addprefix -v ,$(5)) $(6) > $(1) 2>&1
+
+# ------------------------------------------------------------------------------
+# Activity and power
+# ------------------------------------------------------------------------------
+
+# $(call activity,log,saif,top,scope,sources,library sources,plusargs,from ps,to ps):
+# a bench run that writes the activity of the scope, arrays included, over a
+# window in SAIF. The run is cut at the window's end by the time-out, which
+# exits with status 1, so only a status above 1 fails here and the caller
+# checks the duration of the SAIF.
+activity = mkdir -p $(dir $(1)) && { $(SIM_EXE) sim --top $(3) --threads $(THREADS) \
+             --build-threads $(THREADS) -nospecify $(5) $(addprefix -v ,$(6)) $(7) +vcd_arrays \
+             --activity $(2) --activity-scope $(4) --activity-from $(8) -timeout $(9) > $(1) 2>&1; \
+             test $$? -le 1 || { tail -5 $(1); false; }; }
+
+# $(call power_report,database,libs,sdc,spef or empty,saif,scope,output prefix):
+# power of one level at its annotated activity
+power_report = POWER_DB=$(1) POWER_LIBS='$(2)' POWER_SDC=$(3) POWER_SPEF='$(4)' POWER_SAIF=$(5) \
+               POWER_SCOPE=$(6) POWER_OUT=$(7) POWER_RC=$(PLATFORM_DIR)/setRC.tcl \
+               $(PNR) scripts/power_report.tcl > $(7).log 2>&1 || { tail -20 $(7).log; false; }
