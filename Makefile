@@ -11,7 +11,7 @@ BUILD := build
 # A setting of a level's layout configuration
 config_value = $(shell sed -n 's/^export $(2) *= *//p' flow/$(1)/config.mk)
 
-.PHONY: all synth-bank place-bank bank-views equivalence-bank synth-top place-top early pictures \
+.PHONY: all synth-bank place-bank cts-bank route-bank eco-bank final-bank bank-views equivalence-bank synth-top place-top early pictures \
         check-floorplan check-floorplan-top check-floorplan-bad clean-bank clean-top
 
 all: place-bank place-top
@@ -55,13 +55,43 @@ place-bank: $(BANK_WORK)/placed.def
 $(BANK_WORK)/placed.def: $(BANK_RES)/3_place.odb flow/common/placed_report.tcl
 	$(call placed_report,llr_bank,$(BANK_WORK),$(BANK_SDC),$(BANK_VT),$(SRAM_LIBS))
 
-# Abstract and timing views of the placed bank, for the top
+# Clock tree, routing with antenna repair and fill, then the ECO on the routed
+# database, whose result the flow's last stage takes as 5_route.odb
+$(BANK_RES)/4_cts.odb: $(BANK_RES)/3_place.odb flow/common/post_cts.tcl
+	$(call orfs,llr_bank,$(BANK_WORK),do-cts,$(BANK_CTS_SETTINGS))
+
+$(BANK_RES)/5_1_grt.odb: $(BANK_RES)/4_cts.odb flow/llr_bank/fastroute.tcl
+	$(call orfs,llr_bank,$(BANK_WORK),do-5_1_grt)
+
+$(BANK_RES)/5_3_fillcell.odb: $(BANK_RES)/5_1_grt.odb
+	$(call orfs,llr_bank,$(BANK_WORK),do-5_2_route do-5_3_fillcell)
+
+$(BANK_RES)/5_route.odb: $(BANK_RES)/5_3_fillcell.odb flow/llr_bank/eco.tcl flow/common/extract.tcl
+	$(call eco,llr_bank,$(BANK_WORK),$(BANK_SDC),$(BANK_VT),$(SRAM_LIBS),$<,$(BANK_RES)/5_4_eco.odb)
+	cp $(BANK_RES)/5_4_eco.odb $@
+	cp $(BANK_RES)/5_1_grt.sdc $(BANK_RES)/5_route.sdc
+
+$(BANK_RES)/6_final.odb: $(BANK_RES)/5_route.odb
+	$(call orfs,llr_bank,$(BANK_WORK),do-finish do-gds)
+
+cts-bank: $(BANK_RES)/4_cts.odb
+route-bank: $(BANK_RES)/5_3_fillcell.odb
+eco-bank: $(BANK_RES)/5_route.odb
+
+# Layout files for sign-off
+final-bank: $(BANK_WORK)/final.gds $(BANK_WORK)/final.def
+
+$(BANK_WORK)/final.gds $(BANK_WORK)/final.def &: $(BANK_RES)/6_final.odb
+	cp $(BANK_RES)/6_final.gds $(BANK_WORK)/final.gds
+	cp $(BANK_RES)/6_final.def $(BANK_WORK)/final.def
+
+# Abstract, netlist, timing views and SPEF of the routed bank, for the top
 BANK_VIEWS := $(BANK_WORK)/views/llr_bank.lef $(foreach corner,SS TT FF,$(BANK_WORK)/views/llr_bank_$(corner).lib)
 
 bank-views: $(BANK_VIEWS)
 
-$(BANK_VIEWS) &: $(BANK_RES)/3_place.odb flow/common/views.tcl
-	$(call views,llr_bank,$(BANK_WORK),$(BANK_SDC),$(BANK_VT),$(SRAM_LIBS))
+$(BANK_VIEWS) &: $(BANK_RES)/6_final.odb flow/common/views.tcl
+	$(call views,llr_bank,$(BANK_WORK),$(BANK_SDC),$(BANK_VT),$(SRAM_LIBS),$(BANK_RES)/6_final.odb)
 
 $(BANK_WORK)/floorplan.def: $(BANK_RES)/2_floorplan.odb
 	$(call stage_def,$<,$@)
@@ -109,8 +139,11 @@ $(TOP_RES)/1_synth.odb: $(TOP_NET) $(TOP_SDC) $(BANK_VIEWS) flow/charr_llr/confi
 $(TOP_RES)/2_floorplan.odb: $(TOP_RES)/1_synth.odb $(TOP_FLOORPLAN_HOOKS)
 	$(call orfs,charr_llr,$(TOP_WORK),do-floorplan)
 
+# Timing repair closes the long broadcast and crossbar wires already at
+# placement; its database replaces the placed one for the later stages.
 $(TOP_RES)/3_place.odb: $(TOP_RES)/2_floorplan.odb $(TOP_PLACE_HOOKS)
-	$(call orfs,charr_llr,$(TOP_WORK),do-place)
+	$(call orfs,charr_llr,$(TOP_WORK),do-place do-3_6_place_repair_timing)
+	cp $(TOP_RES)/3_6_place_repair_timing.odb $(TOP_RES)/3_place.odb
 
 place-top: $(TOP_WORK)/placed.def
 
@@ -119,6 +152,44 @@ $(TOP_WORK)/placed.def: $(TOP_RES)/3_place.odb flow/common/placed_report.tcl
 
 $(TOP_WORK)/floorplan.def: $(TOP_RES)/2_floorplan.odb
 	$(call stage_def,$<,$@)
+
+# Clock tree, routing with antenna repair and fill, then the ECO on the routed
+# database, as at the bank. The tree builder takes each bank's clock pin as a
+# sink with the insertion delay of the bank's view.
+.PHONY: cts-top route-top eco-top final-top
+
+$(TOP_RES)/4_cts.odb: $(TOP_RES)/3_place.odb flow/common/post_cts.tcl
+	$(call orfs,charr_llr,$(TOP_WORK),do-cts,$(TOP_CTS_SETTINGS))
+
+$(TOP_RES)/5_1_grt.odb: $(TOP_RES)/4_cts.odb flow/charr_llr/fastroute.tcl
+	$(call orfs,charr_llr,$(TOP_WORK),do-5_1_grt)
+
+$(TOP_RES)/5_3_fillcell.odb: $(TOP_RES)/5_1_grt.odb
+	$(call orfs,charr_llr,$(TOP_WORK),do-5_2_route do-5_3_fillcell)
+
+# The ECO times the banks by their view at each corner
+$(TOP_RES)/5_route.odb: export ECO_BANK_SLOW := $(BANK_WORK)/views/llr_bank_SS.lib
+$(TOP_RES)/5_route.odb: export ECO_BANK_FAST := $(BANK_WORK)/views/llr_bank_FF.lib
+$(TOP_RES)/5_route.odb: $(TOP_RES)/5_3_fillcell.odb flow/charr_llr/eco.tcl flow/common/extract.tcl
+	$(call eco,charr_llr,$(TOP_WORK),$(TOP_SDC),$(TOP_VT),,$<,$(TOP_RES)/5_4_eco.odb)
+	cp $(TOP_RES)/5_4_eco.odb $@
+	cp $(TOP_RES)/5_1_grt.sdc $(TOP_RES)/5_route.sdc
+
+# The GDS merge takes each bank from the bank's own GDS
+$(TOP_RES)/6_final.odb: $(TOP_RES)/5_route.odb $(BANK_WORK)/final.gds
+	$(call orfs,charr_llr,$(TOP_WORK),do-finish do-gds)
+
+cts-top: $(TOP_RES)/4_cts.odb
+route-top: $(TOP_RES)/5_3_fillcell.odb
+eco-top: $(TOP_RES)/5_route.odb
+
+# Layout, netlist and parasitics of the routed top
+TOP_FINAL := $(addprefix $(TOP_WORK)/final.,gds def v spef)
+
+final-top: $(TOP_FINAL)
+
+$(TOP_FINAL) &: $(TOP_RES)/6_final.odb
+	for kind in gds def v spef; do cp $(TOP_RES)/6_final.$$kind $(TOP_WORK)/final.$$kind; done
 
 clean-top:
 	rm -rf $(TOP_WORK)
@@ -195,3 +266,196 @@ check-floorplan-bad: $(BANK_WORK)/placed.def
 	  grep -q "^FAIL  $$name " $(BANK_WORK)/check_bad.log || { echo "no failure of $$name"; exit 1; }; \
 	done; \
 	echo "check failed on every fault, as it must"
+
+# ------------------------------------------------------------------------------
+# Scan shift and reset simulation
+# ------------------------------------------------------------------------------
+
+CHECK_WORK  := $(BUILD)/checks
+SRAM_MODELS := sim/fakeram_256x64.v sim/fakeram7_128x64.v
+
+.PHONY: scan-shift-bank scan-shift-top scan-shift-bad reset-check-top reset-check-bad
+
+# The kit models its cells in the regular flavour only. The other flavours
+# are the same models renamed, without the primitives, which stay with the
+# regular ones.
+MODEL_VTS  := $(filter-out RVT,$(sort $(BANK_VT) $(TOP_VT)))
+VT_MODELS  := $(foreach vt,$(MODEL_VTS),$(CHECK_WORK)/cells/asap7_$(vt).v)
+
+$(CHECK_WORK)/cells/asap7_%.v: $(CELL_MODELS)
+	mkdir -p $(dir $@)
+	sed '/^primitive/,/^endprimitive/d' $(CELL_MODELS) | sed -E 's/(_ASAP7_75t_)R\b/\1$(call vt_tag,$*)/g' > $@
+
+NETLIST_MODELS := $(CELL_MODELS) $(VT_MODELS)
+
+# $(call judge,status,log,pass line): the run must end with status 0 and
+# print its pass line
+judge = test $(1) -eq 0 && grep -q '$(3)' $(2) || { tail -5 $(2); echo "$(2): failed"; exit 1; }
+
+# Scan chains as they are stitched in the placed netlists. The placed netlists
+# have no rule here, so these checks never start a layout run.
+$(CHECK_WORK)/llr_bank.chains: $(BANK_WORK)/placed.v scripts/scan_chains.py
+	mkdir -p $(dir $@)
+	python3 scripts/scan_chains.py $< --chains $(call config_value,llr_bank,SCAN_CHAINS) --output $@
+
+$(CHECK_WORK)/charr_llr.chains: $(TOP_WORK)/placed.v $(CHECK_WORK)/llr_bank.chains scripts/scan_chains.py
+	python3 scripts/scan_chains.py $< --chains $(call config_value,charr_llr,SCAN_CHAINS) \
+	  --partition llr_bank --partition-chains $(CHECK_WORK)/llr_bank.chains --output $@
+
+# $(call scan_shift,log,defines,netlists,chain file)
+define scan_shift
+	$(call simulate,$(1),scan_shift_tb,$(2),tests/scan_shift_tb.sv $(3) $(SRAM_MODELS),$(NETLIST_MODELS),+chains=$(4)); \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(1); \
+	  $(call judge,$$status,$(1),^all [0-9]* scan chains shift correctly)
+endef
+
+scan-shift-bank: $(CHECK_WORK)/llr_bank.chains $(VT_MODELS)
+	$(call scan_shift,$(CHECK_WORK)/scan_shift_bank.log,,$(BANK_WORK)/placed.v,$<)
+
+# The banks of the top run on the bank's placed netlist
+scan-shift-top: $(CHECK_WORK)/charr_llr.chains $(VT_MODELS)
+	$(call scan_shift,$(CHECK_WORK)/scan_shift_top.log,SCAN_TOP,$(TOP_WORK)/placed.v $(BANK_WORK)/placed.v,$<)
+
+# Chain 1 of the bank, left open at its first cell, must fail and chain 0
+# must still pass
+SCAN_CUT := $(CHECK_WORK)/llr_bank_cut.v
+
+scan-shift-bad: $(CHECK_WORK)/llr_bank.chains $(VT_MODELS)
+	sed -E '0,/\.SI\(scan_in_1_buffered\)/s//.SI()/' $(BANK_WORK)/placed.v > $(SCAN_CUT)
+	! cmp -s $(BANK_WORK)/placed.v $(SCAN_CUT) || { echo "no chain was cut"; exit 1; }
+	$(call simulate,$(CHECK_WORK)/scan_shift_bad.log,scan_shift_tb,,tests/scan_shift_tb.sv $(SCAN_CUT) $(SRAM_MODELS),$(NETLIST_MODELS),+chains=$<); \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(CHECK_WORK)/scan_shift_bad.log; \
+	  test $$status -ne 0 && grep -q '^FAIL chain 1:' $(CHECK_WORK)/scan_shift_bad.log \
+	    && grep -q '^PASS chain 0:' $(CHECK_WORK)/scan_shift_bad.log \
+	    || { echo "the cut chain was not found"; exit 1; }; \
+	  echo "the check failed on the cut chain, as it must"
+
+# Control outputs after reset, on the RTL and on the placed netlist, with the
+# decoder ready and not ready
+TOP_SIM_RTL := $(sort $(wildcard rtl/*.v)) $(SRAM_MODELS)
+
+# $(call reset_check,log prefix,sources,library sources)
+define reset_check
+	for ready in 0 1; do \
+	  $(call simulate,$(1)_$$ready.log,reset_check_tb,,tests/reset_check_tb.sv $(2),$(3),+llr_ready=$$ready); \
+	  status=$$?; grep -H -E 'reset check' $(1)_$$ready.log; \
+	  $(call judge,$$status,$(1)_$$ready.log,^PASS reset check); \
+	done
+endef
+
+reset-check-top: $(VT_MODELS)
+	$(call reset_check,$(CHECK_WORK)/reset_rtl,$(TOP_SIM_RTL),$(GATE_MODELS))
+	$(call reset_check,$(CHECK_WORK)/reset_placed,$(TOP_WORK)/placed.v $(BANK_WORK)/placed.v $(SRAM_MODELS),$(NETLIST_MODELS))
+
+# The output buffer's entry count, left without reset, must fail
+RESET_BAD_RTL := $(CHECK_WORK)/reset_bad_rtl
+
+reset-check-bad:
+	rm -rf $(RESET_BAD_RTL) && mkdir -p $(RESET_BAD_RTL)
+	cp rtl/*.v $(RESET_BAD_RTL)/
+	sed -i "/^ *queue_count *<= 2'd0;/d" $(RESET_BAD_RTL)/llr_out_buffer.v
+	! cmp -s rtl/llr_out_buffer.v $(RESET_BAD_RTL)/llr_out_buffer.v || { echo "no reset was removed"; exit 1; }
+	$(call simulate,$(CHECK_WORK)/reset_bad.log,reset_check_tb,,tests/reset_check_tb.sv $(RESET_BAD_RTL)/*.v $(SRAM_MODELS),$(GATE_MODELS),+llr_ready=0); \
+	  status=$$?; grep -m 3 unknown $(CHECK_WORK)/reset_bad.log; grep 'reset check' $(CHECK_WORK)/reset_bad.log; \
+	  test $$status -ne 0 && grep -q 'FAIL reset check' $(CHECK_WORK)/reset_bad.log \
+	    || { echo "the check passed an output buffer without reset"; exit 1; }; \
+	  echo "the check failed on the missing reset, as it must"
+
+# ------------------------------------------------------------------------------
+# Threshold flavours and idle power
+# ------------------------------------------------------------------------------
+
+.PHONY: vt-share vt-share-bad idle-power idle-power-bad
+
+POWER_WORK := $(BUILD)/power
+
+# The latest stage of a level: routed if it exists, else placed. The stage
+# files are never prerequisites here, so these checks start no layout run.
+latest_stage  = $(if $(wildcard $(1)/6_final.odb),6_final,3_place)
+stage_netlist = $(if $(filter 6_final,$(2)),$(3)/6_final.v,$(1)/placed.v)
+stage_spef    = $(if $(filter 6_final,$(2)),$(wildcard $(1)/6_final.spef))
+
+BANK_STAGE  := $(call latest_stage,$(BANK_RES))
+TOP_STAGE   := $(call latest_stage,$(TOP_RES))
+BANK_LATEST := $(call stage_netlist,$(BANK_WORK),$(BANK_STAGE),$(BANK_RES))
+TOP_LATEST  := $(call stage_netlist,$(TOP_WORK),$(TOP_STAGE),$(TOP_RES))
+
+vt-share:
+	python3 scripts/vt_share.py --bank $(BANK_LATEST) --top $(TOP_LATEST)
+
+# The bank with every regular cell renamed to SLVT must fail
+vt-share-bad:
+	mkdir -p $(POWER_WORK)
+	sed -E 's/(_ASAP7_75t_)R\b/\1SL/g' $(BANK_LATEST) > $(POWER_WORK)/llr_bank_slvt.v
+	! cmp -s $(BANK_LATEST) $(POWER_WORK)/llr_bank_slvt.v || { echo "no cell was renamed"; exit 1; }
+	python3 scripts/vt_share.py --bank $(POWER_WORK)/llr_bank_slvt.v --top $(TOP_LATEST) \
+	  > $(POWER_WORK)/vt_share_bad.log 2>&1; status=$$?; cat $(POWER_WORK)/vt_share_bad.log; \
+	  test $$status -ne 0 && grep -q '^FAIL  SLVT share' $(POWER_WORK)/vt_share_bad.log \
+	    || { echo "the check passed a bank of SLVT cells"; exit 1; }; \
+	  echo "the check failed on the renamed cells, as it must"
+
+# Power at the typical corner, on the latest stage of each level
+BANKS           := 0 1 2 3 4 5 6 7
+BENCH_SOURCES   := tb/charr_llr_tb.sv $(TOP_SIM_RTL)
+BANK_POWER_LIBS := $(call corner_libs,$(BANK_VT),TT) $(SRAM_LIBS)
+TOP_POWER_LIBS  := $(call corner_libs,$(TOP_VT),TT) $(BANK_WORK)/views/llr_bank_TT.lib
+
+# Full runs of the bench with a line per cycle, from which the windows are taken
+$(POWER_WORK)/bench_%.log: $(BENCH_SOURCES) tests/cases/%_ops.hex
+	$(call simulate,$@,charr_llr_tb,,$(BENCH_SOURCES),$(GATE_MODELS),+test=$* +verbose=1); \
+	  $(call judge,$$?,$@,^BENCH PASS)
+
+$(POWER_WORK)/windows.txt: $(POWER_WORK)/bench_idle.log $(POWER_WORK)/bench_workload.log scripts/power_activity.py
+	python3 scripts/power_activity.py windows --idle-log $(word 1,$^) --workload-log $(word 2,$^) --output $@
+
+# The stage constraints name the slow library in set_driving_cell, which is
+# not read at the typical corner, so those lines are left out
+$(POWER_WORK)/llr_bank.sdc: $(BANK_RES)/$(BANK_STAGE).sdc
+	mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(POWER_WORK)/charr_llr.sdc: $(TOP_RES)/$(TOP_STAGE).sdc
+	mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+POWER_INPUTS := $(POWER_WORK)/windows.txt $(POWER_WORK)/llr_bank.sdc $(POWER_WORK)/charr_llr.sdc \
+                scripts/power_activity.py scripts/power_report.tcl
+
+# $(call power_runs,folder,test of the idle activity,window of the idle activity):
+# activity of both runs, mapped onto the top and each bank instance, and the
+# power of every level
+define power_runs
+	mkdir -p $(1)
+	for run in idle workload; do \
+	  test=workload; window=workload; \
+	  if [ $$run = idle ]; then test=$(2); window=$(3); fi; \
+	  read name from to first last < <(grep "^$$window " $(POWER_WORK)/windows.txt) || exit 1; \
+	  echo "$$run activity: +test=$$test, cycles $$first to $$last, $$from to $$to ps"; \
+	  $(call activity,$(1)/$$run.sim.log,$(1)/$$run.saif,charr_llr_tb,charr_llr_tb.dut,$(BENCH_SOURCES),$(GATE_MODELS),+test=$$test,$$from,$$to) || exit 1; \
+	  ! grep -E 'rror|FAIL' $(1)/$$run.sim.log || exit 1; \
+	  python3 scripts/power_activity.py map --activity $(1)/$$run.saif --window $$((to - from)) \
+	    --netlist $(TOP_LATEST) --level charr_llr --scope charr_llr_tb/dut --output $(1)/$${run}_top.saif || exit 1; \
+	  python3 scripts/power_activity.py map --activity $(1)/$$run.saif --window $$((to - from)) \
+	    --netlist $(BANK_LATEST) --level llr_bank \
+	    $(foreach bank,$(BANKS),--scope charr_llr_tb/dut/u_bank$(bank) --output $(1)/$${run}_bank$(bank).saif) || exit 1; \
+	  $(call power_report,$(TOP_RES)/$(TOP_STAGE).odb,$(TOP_POWER_LIBS),$(POWER_WORK)/charr_llr.sdc,$(call stage_spef,$(TOP_RES),$(TOP_STAGE)),$(1)/$${run}_top.saif,charr_llr,$(1)/$${run}_top) || exit 1; \
+	  for bank in $(BANKS); do \
+	    $(call power_report,$(BANK_RES)/$(BANK_STAGE).odb,$(BANK_POWER_LIBS),$(POWER_WORK)/llr_bank.sdc,$(call stage_spef,$(BANK_RES),$(BANK_STAGE)),$(1)/$${run}_bank$$bank.saif,llr_bank,$(1)/$${run}_bank$$bank) || exit 1; \
+	  done; \
+	done
+endef
+
+idle-power: $(POWER_INPUTS)
+	@echo "bank: $(BANK_STAGE), top: $(TOP_STAGE)"
+	$(call power_runs,$(POWER_WORK)/runs,idle,idle)
+	python3 scripts/power_activity.py summary --folder $(POWER_WORK)/runs | tee $(POWER_WORK)/runs/summary.txt; \
+	  exit $${PIPESTATUS[0]}
+
+# The workload's window in place of the idle one must fail the limit
+idle-power-bad: $(POWER_INPUTS)
+	$(call power_runs,$(POWER_WORK)/bad,workload,workload)
+	python3 scripts/power_activity.py summary --folder $(POWER_WORK)/bad > $(POWER_WORK)/bad/summary.txt 2>&1; \
+	  status=$$?; grep -E '^(FIGURE|FAIL|PASS)' $(POWER_WORK)/bad/summary.txt; \
+	  test $$status -ne 0 && grep -q '^FAIL  idle standard-cell power' $(POWER_WORK)/bad/summary.txt \
+	    || { echo "the check passed the workload as idle"; exit 1; }; \
+	  echo "the check failed on the workload window, as it must"

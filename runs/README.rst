@@ -10,7 +10,12 @@ Flow runs
 Each run that decided something has a record in this folder. The table
 below gives the stage that each reached and its figures. Timing is at SS
 with ideal clocks, 5% derates and 28 ps setup uncertainty, before the clock
-tree. DRC is not counted before routing.
+tree. After the tree it is the flow's own timing over SS and FF with
+propagated clocks, and at sign-off it is that of the sign-off run on the
+extracted layout, setup at SS and hold at FF. DRC is not counted before
+routing, and from routing on it is the count of the router's violations.
+The overflow is that of global placement up to placement and that of global
+routing after it.
 
 =============== ======== ============ ========= =========== ======== ======== ===== ===========
 Run             Level    Stage        WNS (ps)  TNS (ps)    Hold     Overflow DRC   Area (um2)
@@ -20,8 +25,20 @@ top-place-1     top      placement    -382.3    -3,977.9    +19.2    0.099    n/
 top-place-2     top      placement    -654.2    -11,305.0   +20.1    0.100    n/a   5,856.6
 top-place-3     top      placement    -427.6    -12,456.1   +21.1    0.096    n/a   5,980.7
 top-place-4     top      placement    -461.9    -11,755.5   +21.1    0.094    n/a   5,979.6
+bank-route-1    llr_bank detailed     n/a       n/a         n/a      6        4     n/a
+                         route
+bank-route-2    llr_bank detailed     n/a       n/a         n/a      4        0     n/a
+                         route
+bank-route-8    llr_bank placement    +67.2     0           +16.1    0.099    n/a   1,946.1
+bank-route-8    llr_bank clock tree   +46.1     0           +15.0    n/a      n/a   2,102.1
+bank-route-8    llr_bank global route +28.4     0           +15.0    0        n/a   2,118.6
+bank-route-8    llr_bank ECO          +44.8     0           +13.2    n/a      0     2,118.6
+bank-route-8    llr_bank sign-off     +53.3     0           +12.3    n/a      0     2,118.6
 =============== ======== ============ ========= =========== ======== ======== ===== ===========
 
 The area is that of the standard cells after placement repair, without taps
-and macros. The records are ``bank-place-first.rst`` and
-``top-place-first.rst``.
+and macros, and from the tree on also without fill. The timing of
+``bank-route-1`` and ``bank-route-2`` was not read, and the global routing
+trials ``bank-route-3`` to ``bank-route-7`` are listed in their record. The
+records are ``bank-place-first.rst``, ``top-place-first.rst`` and
+``bank-route-first.rst``.

@@ -104,3 +104,26 @@ export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_COMMON)/post_cts.tcl
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export FASTROUTE_TCL                = $(FLOW_LEVEL)/fastroute.tcl
+export ROUTING_RESERVE              = 0.25
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN  = 5
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+# Each bank instance is streamed from the routed bank's own layout
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/llr_bank/final.gds

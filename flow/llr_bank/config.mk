@@ -57,6 +57,8 @@ export PDN_TCL             = $(FLOW_LEVEL)/pdn.tcl
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 0.54
 export MACRO_PLACE_HALO    = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+# Gap between memories stacked in a column, ten M4 tracks
+export MACRO_STACK_GAP     = 0.48
 
 # M5 straps, shared by the grid and the pin placement, which keeps pins off them
 export STRAP_WIDTH         = 0.12
@@ -79,6 +81,8 @@ export IO_PLACER_V           = M5
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY          = 0.62
+# One site each side in global placement thins the datapath for routing
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS            = 2
@@ -94,3 +98,18 @@ export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_COMMON)/post_cts.tcl
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export FASTROUTE_TCL                = $(FLOW_LEVEL)/fastroute.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN  = 5

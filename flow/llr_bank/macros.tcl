@@ -37,14 +37,17 @@ if {[array size planes] != 5 || $table eq ""} {
 # Columns
 # ------------------------------------------------------------------------------
 
-# Stacked from the north down; a position is put on the M4 grid of the pins
+# Stacked from the north down; a position is put on the M4 grid of the pins.
+# Each memory has an output pin 48 nm above its lower edge, which the router
+# can't reach without a spacing fault when the next memory abuts it, so
+# MACRO_STACK_GAP is left between them.
 proc place_column {instances x orientation top} {
     set units [[ord::get_db_block] getDbUnitsPerMicron]
     foreach inst $instances {
         set height [expr {double([[$inst getMaster] getHeight]) / $units}]
         set y [expr {floor(($top - $height) / 0.048) * 0.048}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-        set top $y
+        set top [expr {$y - $::env(MACRO_STACK_GAP)}]
     }
 }
 
