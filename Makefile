@@ -158,7 +158,7 @@ $(TOP_WORK)/floorplan.def: $(TOP_RES)/2_floorplan.odb
 # sink with the insertion delay of the bank's view.
 .PHONY: cts-top route-top eco-top final-top
 
-$(TOP_RES)/4_cts.odb: $(TOP_RES)/3_place.odb flow/common/post_cts.tcl
+$(TOP_RES)/4_cts.odb: $(TOP_RES)/3_place.odb flow/charr_llr/clock_gates.tcl flow/charr_llr/post_cts.tcl
 	$(call orfs,charr_llr,$(TOP_WORK),do-cts,$(TOP_CTS_SETTINGS))
 
 $(TOP_RES)/5_1_grt.odb: $(TOP_RES)/4_cts.odb flow/charr_llr/fastroute.tcl
@@ -459,3 +459,11 @@ idle-power-bad: $(POWER_INPUTS)
 	  test $$status -ne 0 && grep -q '^FAIL  idle standard-cell power' $(POWER_WORK)/bad/summary.txt \
 	    || { echo "the check passed the workload as idle"; exit 1; }; \
 	  echo "the check failed on the workload window, as it must"
+
+# ------------------------------------------------------------------------------
+# Bank supply feed points under the top's M6 straps
+# ------------------------------------------------------------------------------
+
+# The bank's drop analysis is fed only where the top's straps cross its own
+bank-feed-points: $(BANK_WORK)/final.def $(TOP_WORK)/placed.def
+	python3 scripts/bank_feed_points.py $^ > signoff/llr_bank.power.toml

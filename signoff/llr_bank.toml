@@ -2,7 +2,7 @@
 # llr_bank.toml - bank partition sign-off configuration
 # ==============================================================================
 
-include = "signoff/llr_bank.limits.toml"
+include = ["signoff/llr_bank.limits.toml", "signoff/llr_bank.power.toml"]
 design  = "designs/llr_bank.json"
 
 [files]
