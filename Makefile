@@ -206,19 +206,26 @@ early: $(BANK_WORK)/placed.def $(TOP_WORK)/placed.def
 # Pictures
 # ------------------------------------------------------------------------------
 
-# $(call picture,lefs,def,png,um per pixel)
+# $(call picture,lefs,def,png,um per pixel,density map 1 or 0)
 define picture
-	PICTURE_LEFS='$(1)' PICTURE_DEF=$(2) PICTURE_PNG=$(3) PICTURE_RESOLUTION=$(4) QT_QPA_PLATFORM=offscreen \
+	PICTURE_LEFS='$(1)' PICTURE_DEF=$(2) PICTURE_PNG=$(3) PICTURE_RESOLUTION=$(4) PICTURE_DENSITY=$(5) \
+	  QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/common/picture.tcl > $(3).log 2>&1 || { tail -5 $(3).log; exit 1; }
 endef
 
 pictures: $(BANK_WORK)/placed.png $(TOP_WORK)/placed.png
 
 $(BANK_WORK)/placed.png: $(BANK_WORK)/placed.def flow/common/picture.tcl
-	$(call picture,$(call cell_lefs,$(BANK_VT)) $(SRAM_LEFS),$<,$@,0.1)
+	$(call picture,$(call cell_lefs,$(BANK_VT)) $(SRAM_LEFS),$<,$@,0.1,1)
 
 $(TOP_WORK)/placed.png: $(TOP_WORK)/placed.def flow/common/picture.tcl
-	$(call picture,$(call cell_lefs,$(TOP_VT)) $(BANK_LEF),$<,$@,0.4)
+	$(call picture,$(call cell_lefs,$(TOP_VT)) $(BANK_LEF),$<,$@,0.4,1)
+
+# Pictures of the routed layouts for the documents; committed in doc/images
+doc-pictures: doc/images/llr_bank_routed.png
+
+doc/images/llr_bank_routed.png: $(BANK_WORK)/final.def flow/common/picture.tcl
+	$(call picture,$(call cell_lefs,$(BANK_VT)) $(SRAM_LEFS),$<,$@,0.3,0)
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan check

@@ -7,8 +7,12 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Placement density over the macros, without the supply grid that hides it
-save_image -resolution $::env(PICTURE_RESOLUTION) \
-    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {{Heat Maps/Placement Density} true} \
-    $::env(PICTURE_PNG)
+# Supply grid off, since it hides the cells and wires below it
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+
+# Placed layouts show the placement density over the macros
+if {[info exists ::env(PICTURE_DENSITY)] && $::env(PICTURE_DENSITY)} {
+    lappend options -display_option {{Heat Maps/Placement Density} true}
+}
+
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_PNG)
