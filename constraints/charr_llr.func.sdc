@@ -79,10 +79,14 @@ set_output_delay {*}$outside -min 0   $register_out
 # ------------------------------------------------------------------------------
 
 # The scan ports carry no data in this mode, since scan_en is held low, and the
-# specification budgets them in shift only. They are timed over the whole
+# specification budgets them in shift only. They get a nominal tenth of the
 # period, so that every scan endpoint stays constrained without an exception.
-set_input_delay  {*}$outside 0 [get_ports {scan_in*}]
-set_output_delay {*}$outside 0 [get_ports {scan_out*}]
+set scan_part 94
+
+set_input_delay  {*}$outside -max $scan_part [get_ports {scan_in*}]
+set_input_delay  {*}$outside -min 0          [get_ports {scan_in*}]
+set_output_delay {*}$outside -max $scan_part [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 0          [get_ports {scan_out*}]
 
 # ------------------------------------------------------------------------------
 # Reset

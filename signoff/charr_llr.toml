@@ -44,12 +44,12 @@ stage  = "layout"
 reason = "scan flops are swapped in and chained after placement"
 
 # Port environment that the locked limits leave open
-# Scan ports in functional mode carry no data and get the whole period
+# Scan ports in functional mode carry no data and get a nominal budget
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.094]
+output_ns = [0.0, 0.094]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
