@@ -216,3 +216,20 @@ activity = mkdir -p $(dir $(1)) && { $(SIM_EXE) sim --top $(3) --threads $(THREA
 power_report = POWER_DB=$(1) POWER_LIBS='$(2)' POWER_SDC=$(3) POWER_SPEF='$(4)' POWER_SAIF=$(5) \
                POWER_SCOPE=$(6) POWER_OUT=$(7) POWER_RC=$(PLATFORM_DIR)/setRC.tcl \
                $(PNR) scripts/power_report.tcl > $(7).log 2>&1 || { tail -20 $(7).log; false; }
+
+# ------------------------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------------------------
+
+# $(call estimate_spef,database,libs,spef): parasitics of a placed database,
+# estimated from the placement
+estimate_spef = ESTIMATE_DB=$(1) ESTIMATE_LIBS='$(2)' ESTIMATE_SPEF=$(3) ESTIMATE_RC=$(PLATFORM_DIR)/setRC.tcl \
+                $(PNR) scripts/estimate_parasitics.tcl > $(3).log 2>&1 || { tail -20 $(3).log; false; }
+
+# $(call flat_timing,mode,corner,libs,sdc,top netlist,top spef,clocks,bank netlist,
+# bank instances,instance and spef pairs,view-based report,report folder): one
+# session of the top with every bank instance; its lines go to the folder's log
+flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(3)' FLAT_SDC=$(4) \
+              FLAT_TOP_NETLIST=$(5) FLAT_TOP_SPEF=$(6) FLAT_CLOCKS=$(7) FLAT_BANK_NETLIST=$(8) \
+              FLAT_BANKS='$(9)' FLAT_BANK_SPEFS='$(10)' FLAT_VIEW_REPORT=$(11) FLAT_REPORTS=$(12) \
+              $(PNR) scripts/flat_timing.tcl > $(12).log 2>&1
