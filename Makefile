@@ -167,12 +167,15 @@ $(TOP_RES)/5_1_grt.odb: $(TOP_RES)/4_cts.odb flow/charr_llr/fastroute.tcl
 $(TOP_RES)/5_3_fillcell.odb: $(TOP_RES)/5_1_grt.odb
 	$(call orfs,charr_llr,$(TOP_WORK),do-5_2_route do-5_3_fillcell)
 
-# The ECO times the banks by their view at each corner
-$(TOP_RES)/5_route.odb: export ECO_BANK_SLOW := $(BANK_WORK)/views/llr_bank_SS.lib
-$(TOP_RES)/5_route.odb: export ECO_BANK_FAST := $(BANK_WORK)/views/llr_bank_FF.lib
-$(TOP_RES)/5_route.odb: $(TOP_RES)/5_3_fillcell.odb flow/charr_llr/eco.tcl flow/common/extract.tcl
-	$(call eco,charr_llr,$(TOP_WORK),$(TOP_SDC),$(TOP_VT),,$<,$(TOP_RES)/5_4_eco.odb)
-	cp $(TOP_RES)/5_4_eco.odb $@
+# The ECO times the banks by their view at each corner. A second round on
+# its result did not close detailed routing, so there is one.
+$(TOP_RES)/5_4_eco.odb: export ECO_BANK_SLOW := $(BANK_WORK)/views/llr_bank_SS.lib
+$(TOP_RES)/5_4_eco.odb: export ECO_BANK_FAST := $(BANK_WORK)/views/llr_bank_FF.lib
+$(TOP_RES)/5_4_eco.odb: $(TOP_RES)/5_3_fillcell.odb flow/charr_llr/eco.tcl flow/common/extract.tcl
+	$(call eco,charr_llr,$(TOP_WORK)/eco1,$(TOP_SDC),$(TOP_VT),,$<,$@)
+
+$(TOP_RES)/5_route.odb: $(TOP_RES)/5_4_eco.odb
+	cp $< $@
 	cp $(TOP_RES)/5_1_grt.sdc $(TOP_RES)/5_route.sdc
 
 # The GDS merge takes each bank from the bank's own GDS
@@ -474,3 +477,90 @@ idle-power-bad: $(POWER_INPUTS)
 # The bank's drop analysis is fed only where the top's straps cross its own
 bank-feed-points: $(BANK_WORK)/final.def $(TOP_WORK)/placed.def
 	python3 scripts/bank_feed_points.py $^ > signoff/llr_bank.power.toml
+
+# ------------------------------------------------------------------------------
+# Flat timing of the top with every bank
+# ------------------------------------------------------------------------------
+
+.PHONY: flat-timing flat-timing-bad
+
+FLAT_WORK    := $(BUILD)/flat
+FLAT_BANKS   := $(foreach bank,0 1 2 3 4 5 6 7,u_bank$(bank))
+FLAT_MODES   := func shift
+FLAT_CORNERS := SS TT FF
+SIGNOFF_TOP  := $(BUILD)/signoff/charr_llr/report.json
+
+# The routed top once its final stage exists, else the placed top with
+# parasitics estimated from placement and ideal clocks. The stage files are
+# never prerequisites here, so these checks start no layout run.
+ifneq ($(wildcard $(TOP_RES)/6_final.odb),)
+FLAT_STAGE    := routed
+FLAT_TOP_NET  := $(TOP_RES)/6_final.v
+FLAT_TOP_SPEF := $(TOP_RES)/6_final.spef
+FLAT_CLOCKS   := propagated
+FLAT_OWN_VIEW := $(TOP_WORK)/eco1/eco/eco.log
+else
+FLAT_STAGE    := placed
+FLAT_TOP_NET  := $(TOP_WORK)/placed.v
+FLAT_TOP_SPEF := $(FLAT_WORK)/placed_top.spef
+FLAT_CLOCKS   := ideal
+FLAT_OWN_VIEW := $(TOP_WORK)/placed/summary.txt
+endif
+
+flat_libs  = $(call corner_libs,$(sort $(TOP_VT) $(BANK_VT)),$(1)) $(SRAM_LIBS)
+flat_spefs = $(foreach bank,$(filter-out $(2),$(FLAT_BANKS)),$(bank) $(BANK_WORK)/views/llr_bank_$(1).spef)
+
+# The top's sign-off report gives the view-based slack if it is newer than
+# the top's netlist and has timing, else the top's own last report does. An
+# own report newer than the netlist belongs to a later run and is not read.
+define flat_prepare
+	mkdir -p $(FLAT_WORK)/bad
+	@echo "flat timing of the $(FLAT_STAGE) top: $(FLAT_TOP_NET), $(FLAT_TOP_SPEF), $(FLAT_CLOCKS) clocks"
+	$(if $(filter placed,$(FLAT_STAGE)),$(call estimate_spef,$(TOP_RES)/3_place.odb,$(call flat_libs,SS) $(BANK_VIEW_SS),$(FLAT_TOP_SPEF)))
+	view=$(FLAT_OWN_VIEW); \
+	  if [ $(SIGNOFF_TOP) -nt $(FLAT_TOP_NET) ] && grep -q '"setup_slack_func_SS_ns"' $(SIGNOFF_TOP); then view=$(SIGNOFF_TOP); \
+	  elif [ $$view -nt $(FLAT_TOP_NET) ]; then echo "$$view is newer than the top's netlist"; view=none; fi; \
+	  echo "view-based slack of the top from $$view"; echo $$view > $(FLAT_WORK)/view
+endef
+
+# $(call flat_session,mode,corner,sdc,instance and spef pairs,folder)
+FLAT_BANK_NET := $(BANK_WORK)/views/llr_bank.v
+flat_session  = $(call flat_timing,$(1),$(2),$(call flat_libs,$(2)),$(3),$(FLAT_TOP_NET),$(FLAT_TOP_SPEF),$(FLAT_CLOCKS),$(FLAT_BANK_NET),$(FLAT_BANKS),$(4),$$(cat $(FLAT_WORK)/view),$(5))
+
+# Every mode and corner in a session of its own. A session passes with
+# status 0 and its setup line.
+flat-timing:
+	$(flat_prepare)
+	( status=0; \
+	  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  $(call flat_session,$(mode),$(corner),constraints/charr_llr.$(mode).sdc,$(call flat_spefs,$(corner)),$(FLAT_WORK)/$(mode)_$(corner)); \
+	  code=$$?; log=$(FLAT_WORK)/$(mode)_$(corner).log; grep -E '^(FIGURE|PATH|NOTE|PASS|FAIL)' $$log; \
+	  grep -q '^FAIL' $$log || test $$code -eq 0 || tail -3 $$log; \
+	  test $$code -eq 0 && grep -q '^PASS  $(mode) $(corner): setup WNS' $$log || status=1;)) \
+	  if [ $$status -eq 0 ]; then echo "PASS  flat timing in every mode and corner"; \
+	  else echo "FAIL  flat timing"; fi; exit $$status ) | tee $(FLAT_WORK)/summary.txt; \
+	exit $${PIPESTATUS[0]}
+
+# A period cut by 20% in the constraints must fail setup, by at least 150 of
+# the 188 ps cut against the same session with the committed constraints,
+# and u_bank5 read without its SPEF must fail the annotation of that bank
+flat_setup = sed -n 's/^FIGURE setup_wns_func_SS_ps //p' $(FLAT_WORK)/bad/$(1).log
+
+flat-timing-bad:
+	$(flat_prepare)
+	sed 's/^set period 941$$/set period 753/' constraints/charr_llr.func.sdc > $(FLAT_WORK)/bad/charr_llr.func.sdc
+	! cmp -s constraints/charr_llr.func.sdc $(FLAT_WORK)/bad/charr_llr.func.sdc || { echo "the period was not cut"; exit 1; }
+	$(call flat_session,func,SS,constraints/charr_llr.func.sdc,$(call flat_spefs,SS),$(FLAT_WORK)/bad/committed); \
+	  grep -E '^(PASS|FAIL)  func SS: setup' $(FLAT_WORK)/bad/committed.log
+	$(call flat_session,func,SS,$(FLAT_WORK)/bad/charr_llr.func.sdc,$(call flat_spefs,SS),$(FLAT_WORK)/bad/period); \
+	  code=$$?; grep -E '^(PASS|FAIL)  func SS: setup' $(FLAT_WORK)/bad/period.log; \
+	  committed=$$($(call flat_setup,committed)); cut=$$($(call flat_setup,period)); \
+	  test $$code -ne 0 && grep -q '^FAIL  func SS: setup WNS' $(FLAT_WORK)/bad/period.log \
+	    && awk -v a="$$committed" -v b="$$cut" 'BEGIN { exit !(a != "" && b != "" && a - b >= 150) }' \
+	    || { echo "the check passed a period of 753 ps, or setup moved too little ($$committed to $$cut ps)"; exit 1; }
+	$(call flat_session,func,SS,constraints/charr_llr.func.sdc,$(call flat_spefs,SS,u_bank5),$(FLAT_WORK)/bad/spef); \
+	  code=$$?; grep -E '^(PASS|FAIL)  func SS: u_bank' $(FLAT_WORK)/bad/spef.log; \
+	  test $$code -ne 0 && grep -q '^FAIL  func SS: u_bank5 has [1-9][0-9]* unannotated' $(FLAT_WORK)/bad/spef.log \
+	    && ! grep -q '^FAIL  func SS: u_bank[0-46-7] has' $(FLAT_WORK)/bad/spef.log \
+	    || { echo "the check passed a bank without its SPEF"; exit 1; }
+	@echo "the check failed on the cut period and on the missing SPEF, as it must"

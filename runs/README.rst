@@ -34,11 +34,21 @@ bank-route-8    llr_bank clock tree   +46.1     0           +15.0    n/a      n/
 bank-route-8    llr_bank global route +28.4     0           +15.0    0        n/a   2,118.6
 bank-route-8    llr_bank ECO          +44.8     0           +13.2    n/a      0     2,118.6
 bank-route-8    llr_bank sign-off     +53.3     0           +12.3    n/a      0     2,118.6
+top-place-5     top      placement    +37.5     0           +36.1    0.096    n/a   5,891.4
+top-route-4     top      clock tree   -9.2      -20.0       +15.0    n/a      n/a   6,816.5
+top-route-7     top      global route -408.2    -56,594.7   -12.0    35       n/a   6,816.5
+top-route-7     top      detailed     n/a       n/a         n/a      n/a      0     6,816.5
+                         route
+top-route-7     top      ECO          -208.6    -21,373.3   +0.2     n/a      0     7,005.3
+top-route-7     top      sign-off     -193.4    -18,570     +5.1     n/a      0     7,005.3
 =============== ======== ============ ========= =========== ======== ======== ===== ===========
 
 The area is that of the standard cells after placement repair, without taps
 and macros, and from the tree on also without fill. The timing of
 ``bank-route-1`` and ``bank-route-2`` was not read, and the global routing
 trials ``bank-route-3`` to ``bank-route-7`` are listed in their record. The
-records are ``bank-place-first.rst``, ``top-place-first.rst`` and
-``bank-route-first.rst``.
+top's tree and global routing trials ``top-route-1`` to ``top-route-6`` are
+listed in their record too. The global route row of ``top-route-7`` is the
+flow's estimate without repair at that stage. The records are
+``bank-place-first.rst``, ``top-place-first.rst``, ``bank-route-first.rst``
+and ``top-route-first.rst``.

@@ -102,15 +102,27 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_LEVEL)/scan_stitch.tcl
 
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 15
+export HOLD_BUFFER_PERCENT    = 45
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_COMMON)/post_cts.tcl
+export CLOCK_GATE_REACH       = 40
+export CLOCK_GATE_CELL        = ICGx1_ASAP7_75t_L
+export PRE_CTS_TCL            = $(FLOW_LEVEL)/clock_gates.tcl
+export POST_CTS_TCL           = $(FLOW_LEVEL)/post_cts.tcl
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
-export FASTROUTE_TCL                = $(FLOW_LEVEL)/fastroute.tcl
-export ROUTING_RESERVE              = 0.25
+# The platform's reserve stays in force up to placement, which reads it from
+# the floorplan; the hook sets the top's own before global routing.
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_LEVEL)/fastroute.tcl
+export ROUTING_RESERVE              = 0.20
+export UPPER_ROUTING_RESERVE        = 0.05
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+# Repair at global routing added some 7,900 hold buffers on top of those of
+# the tree stage, and their routes left 4,195 gcell edges over capacity. The
+# last repair is left to the ECO on the extracted layout.
+export SKIP_INCREMENTAL_REPAIR      = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

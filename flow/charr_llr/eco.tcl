@@ -58,6 +58,21 @@ if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= 0 && $slew + $cap + $fanout =
 
 set block [ord::get_db_block]
 
+# Port buffers are held, since sign-off wants a buffer at every port that
+# switches
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
+
 # Master, place and nets of every cell before the repair
 set before {}
 foreach inst [$block getInsts] {

@@ -1,0 +1,27 @@
+# ==============================================================================
+# post_cts.tcl - top timing repair against the built tree
+# ==============================================================================
+
+# As at the bank, the constraints are read again with the tree built, so that
+# port delays count from the mean clock arrival. The top's tree is some
+# 650 ps deep at SS, and the 5% derates on it cost every port and scan path
+# about 40 ps of hold at FF, more than the resizer's default share of hold
+# buffers mends. HOLD_BUFFER_PERCENT raises that share.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+estimate_parasitics -placement
+
+# The strips' regions keep every cell outside a strip that is not one of its
+# units, hold buffers included, which then found no room beside the south
+# registers. Placement is settled, so the regions go before the repair.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+repair_timing_helper -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+detailed_placement
+check_placement -verbose
