@@ -225,7 +225,10 @@ $(TOP_WORK)/placed.png: $(TOP_WORK)/placed.def flow/common/picture.tcl
 	$(call picture,$(call cell_lefs,$(TOP_VT)) $(BANK_LEF),$<,$@,0.4,1)
 
 # Pictures of the routed layouts for the documents; committed in doc/images
-doc-pictures: doc/images/llr_bank_routed.png
+doc-pictures: doc/images/llr_bank_routed.png doc/images/charr_llr_routed.png
+
+doc/images/charr_llr_routed.png: $(TOP_WORK)/final.def flow/common/picture.tcl
+	$(call picture,$(call cell_lefs,$(TOP_VT)) $(BANK_LEF),$<,$@,0.8,0)
 
 doc/images/llr_bank_routed.png: $(BANK_WORK)/final.def flow/common/picture.tcl
 	$(call picture,$(call cell_lefs,$(BANK_VT)) $(SRAM_LEFS),$<,$@,0.3,0)

@@ -11,6 +11,7 @@
     "rtl/bank_histogram.v",
     "rtl/llr_bank.v",
     "rtl/reset_sync.v",
+    "rtl/port_reset_sync.v",
     "rtl/channel_skid.v",
     "rtl/crossbar_arbiter.v",
     "rtl/crossbar_gap.v",

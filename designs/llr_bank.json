@@ -28,6 +28,7 @@
     "top": "charr_llr_tb",
     "files": [
       "rtl/reset_sync.v",
+      "rtl/port_reset_sync.v",
       "rtl/channel_skid.v",
       "rtl/crossbar_arbiter.v",
       "rtl/crossbar_gap.v",

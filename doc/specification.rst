@@ -361,10 +361,12 @@ histogram, proposals
 Bank ``b``                  ``bank_reset_n[b]``      none (bank in reset)
 =========================== ======================== =======================
 
-The copies of the top sample the first synchronizer stage, so they enter
-reset in the same cycle as the synchronized reset. A release register
-holds them in reset until the cycle in which the banks leave it. No port
-therefore accepts a transfer while the logic behind it is still in reset.
+Each copy of the top is the second stage of a synchronizer of its own
+(``port_reset_sync``), so it enters reset in the same cycle as the main
+synchronized reset, and no first stage drives more than its second stage.
+A release register, fed by the main synchronizer, holds every copy in
+reset until the cycle in which the banks leave it. No port therefore
+accepts a transfer while the logic behind it is still in reset.
 The timing seen at the ports is given in the CHARR-LLR Interface
 Specification, section 7.
 

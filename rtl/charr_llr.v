@@ -58,14 +58,13 @@ module charr_llr (
   // Signals
   // ==========================================================================
 
-  wire         reset_n_first;
   wire         reset_n_sync;
   reg          reset_release;
   reg  [7:0]   bank_reset_n;
-  reg  [7:0]   channel_reset_n;
-  reg          crossbar_reset_n;
-  reg          west_reset_n;
-  reg          north_reset_n;
+  wire [7:0]   channel_reset_n;
+  wire         crossbar_reset_n;
+  wire         west_reset_n;
+  wire         north_reset_n;
 
   wire [7:0]   ch_valid;
   wire [511:0] ch_data;
@@ -150,24 +149,51 @@ module charr_llr (
   reset_sync u_reset_sync (
     .clk           (clk),
     .reset_n_async (rst_n),
-    .reset_n_first (reset_n_first),
     .reset_n       (reset_n_sync)
   );
 
-  // Each port group has its own reset register, placed at the port, which
-  // resets the logic behind the port and gates its ready or valid. These
-  // registers sample the first synchronizer stage, so they enter reset with
-  // the synchronized reset. They leave it only with reset_release, at the
-  // edge at which the banks leave reset through bank_reset_n and their own
-  // port register, and the first stage has then been settled for two cycles.
+  // Each port group has its own reset synchronizer, placed at the port, which
+  // resets the logic behind the port and gates its ready or valid. It enters
+  // reset at the second edge after rst_n falls, with the synchronized reset,
+  // and leaves it only with reset_release, at the edge at which the banks
+  // leave reset through bank_reset_n and their own port register.
   always @(posedge clk) begin
-    bank_reset_n     <= {8{reset_n_sync}};
-    reset_release    <= reset_n_sync;
-    channel_reset_n  <= {8{reset_n_first & reset_release}};
-    crossbar_reset_n <= reset_n_first & reset_release;
-    west_reset_n     <= reset_n_first & reset_release;
-    north_reset_n    <= reset_n_first & reset_release;
+    bank_reset_n  <= {8{reset_n_sync}};
+    reset_release <= reset_n_sync;
   end
+
+  genvar port;
+  generate
+    for (port = 0; port < 8; port = port + 1) begin : g_channel_reset
+      port_reset_sync u_sync (
+        .clk           (clk),
+        .reset_n_async (rst_n),
+        .release_ready (reset_release),
+        .reset_n       (channel_reset_n[port])
+      );
+    end
+  endgenerate
+
+  port_reset_sync u_crossbar_reset (
+    .clk           (clk),
+    .reset_n_async (rst_n),
+    .release_ready (reset_release),
+    .reset_n       (crossbar_reset_n)
+  );
+
+  port_reset_sync u_west_reset (
+    .clk           (clk),
+    .reset_n_async (rst_n),
+    .release_ready (reset_release),
+    .reset_n       (west_reset_n)
+  );
+
+  port_reset_sync u_north_reset (
+    .clk           (clk),
+    .reset_n_async (rst_n),
+    .release_ready (reset_release),
+    .reset_n       (north_reset_n)
+  );
 
   // ==========================================================================
   // Channel ports

@@ -5,7 +5,6 @@
 module reset_sync (
   input  wire clk,
   input  wire reset_n_async,
-  output wire reset_n_first,
   output wire reset_n
 );
 
@@ -14,12 +13,12 @@ module reset_sync (
 
   // Both edges of the reset are sampled, so the flops need no asynchronous
   // clear and the reset takes and leaves effect at the second clock edge.
+  // Only the second stage leaves this module.
   always @(posedge clk) begin
     first_stage  <= reset_n_async;
     second_stage <= first_stage;
   end
 
-  assign reset_n_first = first_stage;
   assign reset_n = second_stage;
 
 endmodule

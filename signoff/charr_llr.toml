@@ -70,3 +70,17 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name   = "rst_n"
 driver = "BUFx2_ASAP7_75t_R"
+
+# Tag bit 10 is reserved
+[[allow]]
+what   = "unread_input"
+names  = ["ch0_tag[10]", "ch1_tag[10]", "ch2_tag[10]", "ch3_tag[10]", "ch4_tag[10]", "ch5_tag[10]", "ch6_tag[10]", "ch7_tag[10]"]
+reason = "tag bit 10 is reserved and not read (CHARR-LLR Interface Specification, section 3.1)"
+
+# The asynchronous reset enters the main synchronizer and one per port group
+[[crossing]]
+scheme   = "reset"
+from     = ["rst_n"]
+modes    = ["func"]
+gated_by = ["reset_release"]
+reason   = "asynchronous reset pin, sampled by two-stage synchronizers; a port group's second stage is held until the banks leave reset"
