@@ -52,3 +52,11 @@ listed in their record too. The global route row of ``top-route-7`` is the
 flow's estimate without repair at that stage. The records are
 ``bank-place-first.rst``, ``top-place-first.rst``, ``bank-route-first.rst``
 and ``top-route-first.rst``.
+
+The runs of the project's other checks have records of their own:
+``rtl-bench-first.rst`` (the bench on the RTL), ``rtl-mutants-first.rst``
+(coverage and mutants), ``power-first.rst`` (idle power and SLVT share,
+``power-1``), ``bank-signoff-first.rst`` (the bank's SIGNOFF PASS),
+``flat-timing-first.rst`` (flat timing, ``flat-1`` on the placed top and
+``flat-2`` on ``top-route-7``, setup -208.6 ps at SS and hold +3.4 ps at
+FF in ``flat-2``) and ``top-crossings-first.rst`` (the reset crossing).
