@@ -41,6 +41,10 @@ top-route-7     top      detailed     n/a       n/a         n/a      n/a      0 
                          route
 top-route-7     top      ECO          -208.6    -21,373.3   +0.2     n/a      0     7,005.3
 top-route-7     top      sign-off     -193.4    -18,570     +5.1     n/a      0     7,005.3
+top-place-6     top      placement    +50.2     0           +23.4    n/a      n/a   5,890.8
+top-route-8     top      detailed     -122.3    -10,486.9   +8.5     24       n/a   n/a
+                         route
+top-route-8     top      ECO          stopped   n/a         n/a      n/a      371   n/a
 =============== ======== ============ ========= =========== ======== ======== ===== ===========
 
 The area is that of the standard cells after placement repair, without taps
@@ -59,4 +63,7 @@ The runs of the project's other checks have records of their own:
 ``power-1``), ``bank-signoff-first.rst`` (the bank's SIGNOFF PASS),
 ``flat-timing-first.rst`` (flat timing, ``flat-1`` on the placed top and
 ``flat-2`` on ``top-route-7``, setup -208.6 ps at SS and hold +3.4 ps at
-FF in ``flat-2``) and ``top-crossings-first.rst`` (the reset crossing).
+FF in ``flat-2``) and ``top-crossings-first.rst`` (the reset crossing and
+``top-route-8``, whose ECO did not converge). The ``top-route-8`` timing at
+detailed routing is the ECO's reading of the extracted layout before its
+repair.

@@ -34,3 +34,31 @@ gates the second stages.
 The crossing check needs the final netlist, so the change is judged only
 by the next routed top. The top's routed figures in the run table predate
 it.
+
+1 Routed again with the change (``top-route-8``)
+================================================
+
+The top was taken through the flow again with the new synchronizers, on
+the same settings as ``top-route-7``. The figures below are from the
+placed report, the global routing log and the ECO's own first line.
+
+========================== ============ ============
+Figure                     top-route-7  top-route-8
+========================== ============ ============
+Setup WNS, placed (SS)     +37.5 ps     +50.2 ps
+Hold WNS, placed           +36.1 ps     +23.4 ps
+Global-route overflow      35 edges     24 edges
+Setup WNS before the ECO   -144.7 ps    -122.3 ps
+Hold WNS before the ECO    -1.3 ps      +8.5 ps
+Slew violations before     191          61
+the ECO
+========================== ============ ============
+
+The ECO's repair changed 6,382 nets, and its detailed routing did not
+converge: 371 violations remained after 31 iterations and 16 minutes, and
+the run was stopped. The databases of ``top-route-8`` up to detailed
+routing are in the build folder, but no final layout, GDS or sign-off run
+of it exists. The layout, picture and sign-off figures of the top in the
+documents therefore remain those of ``top-route-7``. The ECO needs a
+smaller round (setup repair limited to the worst paths, or a margin), as
+the second round of ``top-route-7`` had already shown.
