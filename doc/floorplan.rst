@@ -276,14 +276,16 @@ at the middle of the bank's south edge (38.88 um from its west edge). Each
 bank builds its own tree when it is hardened. Clock nets route on M4 and
 above at both levels.
 
-The following is planned and not yet built. The top treats a bank's clock
-pin as a sink with the insertion delay of the bank's timing view. A trunk from the west pin runs
-to the centre of the die and feeds an H-tree to the eight bank clock pins
-and to the three strips. The tree to the top's registers is delayed to
-match the bank's insertion delay, so that the registers at both ends of a
-bank port see the same clock. The bank's tree is built with a skew bound
-of 40 ps. The clock tree stage has run only as a trial on the bank
-(``bank-place-1``), and not on the top.
+Both trees are built. The bank's tree has a skew bound of 40 ps and an
+insertion delay of about 250 ps at SS (``bank-route-8``). The top's tree
+treats each bank's clock pin as a sink with the insertion delay of the
+bank's timing view, and clocks its own registers through copies of each
+clock gate, one for every 40 um square of the gate's registers, so that no
+gate's branch spans the die. At SS the top's registers are clocked at 574
+to 622 ps and the bank pins at 315 to 334 ps, which puts the bank's
+registers at about 567 to 586 ps (``top-route-4``). The planned trunk
+and H-tree to the banks were not built as such: the tree builder made the
+tree from the west pin under the skew bound.
 
 5 Bank port budgets
 ===================
