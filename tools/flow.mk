@@ -161,20 +161,36 @@ define extract
 	$(PNR) flow/common/extract.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 endef
 
-# $(call eco,level,work folder,sdc,vt list,macro libs,database in,database out)
-define eco
-	mkdir -p $(2)/eco
-	$(call extract,$(6),$(2)/eco/input.spef)
-	ECO_DB=$(6) ECO_OUT=$(7) ECO_SDC=$(3) ECO_SPEF=$(2)/eco/input.spef ECO_REPORTS=$(2)/eco \
+# $(call eco_settings,level,work folder,sdc,vt list,macro libs,database in,
+# database out): the settings that both ECO scripts read
+eco_settings = ECO_DB=$(6) ECO_OUT=$(7) ECO_SDC=$(3) ECO_REPORTS=$(2)/eco \
 	ECO_SLOW_LIBS='$(call corner_libs,$(4),SS) $(5)' ECO_FAST_LIBS='$(call corner_libs,$(4),FF) $(5)' \
 	ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_DONT_USE='$(DONT_USE)' \
 	ECO_SETUP_MARGIN=$(call config_value,$(1),ECO_SETUP_MARGIN) \
 	ECO_HOLD_MARGIN=$(call config_value,$(1),ECO_HOLD_MARGIN) \
 	MIN_ROUTING_LAYER=$(call config_value,$(1),MIN_ROUTING_LAYER) \
 	MAX_ROUTING_LAYER=$(call config_value,$(1),MAX_ROUTING_LAYER) \
-	FILL_CELLS='$(foreach vt,$(4),$(addsuffix $(call vt_tag,$(vt)),$(FILL_MASTERS)))' \
+	FILL_CELLS='$(foreach vt,$(4),$(addsuffix $(call vt_tag,$(vt)),$(FILL_MASTERS)))'
+
+# $(call eco,level,work folder,sdc,vt list,macro libs,database in,database out):
+# one repair on the extracted layout and one detailed route (flow/LEVEL/eco.tcl)
+define eco
+	mkdir -p $(2)/eco
+	$(call extract,$(6),$(2)/eco/input.spef)
+	$(call eco_settings,$(1),$(2),$(3),$(4),$(5),$(6),$(7)) ECO_SPEF=$(2)/eco/input.spef \
 	$(PNR) flow/$(1)/eco.tcl > $(2)/eco/eco.log 2>&1 || { tail -30 $(2)/eco/eco.log; exit 1; }
 	grep -E 'FLW-096[012]' $(2)/eco/eco.log
+endef
+
+# $(call routed_repair,level,work folder,sdc,vt list,macro libs,database in,
+# database out): laypnr's own repair of a routed database, round by round,
+# with bad rounds undone (tools/routed_repair.tcl)
+define routed_repair
+	mkdir -p $(2)/eco
+	$(call eco_settings,$(1),$(2),$(3),$(4),$(5),$(6),$(7)) \
+	ECO_ROUNDS=$(call config_value,$(1),ECO_ROUNDS) \
+	$(PNR) tools/routed_repair.tcl > $(2)/eco/eco.log 2>&1 || { tail -30 $(2)/eco/eco.log; exit 1; }
+	grep -E 'FLW-096[0-2]|RCX-091[0-2]' $(2)/eco/eco.log
 endef
 
 # ------------------------------------------------------------------------------
