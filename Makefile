@@ -11,6 +11,7 @@ BUILD := build
 # A setting of a level's layout configuration
 config_value = $(shell sed -n 's/^export $(2) *= *//p' flow/$(1)/config.mk)
 
+.PHONY: top-feed-points bank-feed-points
 .PHONY: all synth-bank place-bank cts-bank route-bank eco-bank final-bank bank-views equivalence-bank synth-top place-top early pictures \
         check-floorplan check-floorplan-top check-floorplan-bad clean-bank clean-top
 
@@ -167,12 +168,14 @@ $(TOP_RES)/5_1_grt.odb: $(TOP_RES)/4_cts.odb flow/charr_llr/fastroute.tcl
 $(TOP_RES)/5_3_fillcell.odb: $(TOP_RES)/5_1_grt.odb
 	$(call orfs,charr_llr,$(TOP_WORK),do-5_2_route do-5_3_fillcell)
 
-# The ECO times the banks by their view at each corner. A second round on
-# its result did not close detailed routing, so there is one.
+# The ECO times the banks by their view at each corner. A repair of the
+# extracted layout followed by one detailed route of every touched net did not
+# converge at the top (top-route-8), so the top's ECO repairs and routes round
+# by round and undoes a round that makes things worse (tools/routed_repair.tcl).
 $(TOP_RES)/5_4_eco.odb: export ECO_BANK_SLOW := $(BANK_WORK)/views/llr_bank_SS.lib
 $(TOP_RES)/5_4_eco.odb: export ECO_BANK_FAST := $(BANK_WORK)/views/llr_bank_FF.lib
-$(TOP_RES)/5_4_eco.odb: $(TOP_RES)/5_3_fillcell.odb flow/charr_llr/eco.tcl flow/common/extract.tcl
-	$(call eco,charr_llr,$(TOP_WORK)/eco1,$(TOP_SDC),$(TOP_VT),,$<,$@)
+$(TOP_RES)/5_4_eco.odb: $(TOP_RES)/5_3_fillcell.odb tools/routed_repair.tcl
+	$(call routed_repair,charr_llr,$(TOP_WORK)/eco1,$(TOP_SDC),$(TOP_VT),,$<,$@)
 
 $(TOP_RES)/5_route.odb: $(TOP_RES)/5_4_eco.odb
 	cp $< $@
@@ -480,6 +483,12 @@ idle-power-bad: $(POWER_INPUTS)
 # The bank's drop analysis is fed only where the top's straps cross its own
 bank-feed-points: $(BANK_WORK)/final.def $(TOP_WORK)/placed.def
 	python3 scripts/bank_feed_points.py $^ > signoff/llr_bank.power.toml
+
+# The top's drop analysis is fed where its M7 straps cross the chip's M8
+# straps, which the floorplan note assumes: a pair across each bank row's
+# middle and further pairs at a sixth of the row pitch
+top-feed-points: $(TOP_WORK)/placed.def $(BANK_WORK)/views/llr_bank.lef
+	python3 scripts/power_sources.py $^ > signoff/charr_llr.power.toml
 
 # ------------------------------------------------------------------------------
 # Flat timing of the top with every bank

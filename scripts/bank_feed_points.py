@@ -10,14 +10,7 @@ import argparse
 import re
 import sys
 
-
-def read_def(path):
-    with open(path) as handle:
-        return handle.read()
-
-
-def units_of(text):
-    return int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+from def_text import die_area, read_def, units_of
 
 
 def net_block(text, net):
@@ -49,9 +42,8 @@ def main():
 
     bank = read_def(arguments.bank_def)
     top = read_def(arguments.top_def)
-    bank_units = units_of(bank)
-    die = re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", bank)
-    height = (int(die.group(4)) - int(die.group(2))) / bank_units
+    die = die_area(bank)
+    height = die[3] - die[1]
     place = re.search(r"- %s llr_bank \+ \w+ \( (\d+) (\d+) \) N" % arguments.instance, top)
     if not place:
         sys.exit("bank instance %s not found in R0 in %s" % (arguments.instance, arguments.top_def))

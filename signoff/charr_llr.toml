@@ -2,7 +2,7 @@
 # charr_llr.toml - top-level sign-off configuration
 # ==============================================================================
 
-include = "signoff/charr_llr.limits.toml"
+include = ["signoff/charr_llr.limits.toml", "signoff/charr_llr.power.toml"]
 design  = "design.json"
 patience = 4
 

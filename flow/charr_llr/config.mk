@@ -40,6 +40,10 @@ export OUTLINE_ASPECT      = 1.2
 export OUTLINE_GRID        = 2.16
 export CORE_MARGIN         = 2.16
 export STRIP_UTILIZATION   = 0.45
+# The south strip holds the channel heads, the arbiters and the beat
+# multiplexers, whose wires to every column and to the banks' south pins
+# overfilled a strip at 0.45 (top-route-7 and top-route-8); it has more rows
+export SOUTH_STRIP_UTILIZATION = 0.25
 export WEST_STRIP_MIN      = 10.8
 export CHANNEL_GAP_MIN     = 4.32
 export CHANNEL_GAP_MAX     = 12.0
@@ -132,6 +136,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN  = 5
+export ECO_ROUNDS       = 3
 
 # ------------------------------------------------------------------------------
 # GDS

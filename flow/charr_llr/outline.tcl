@@ -4,10 +4,11 @@
 
 # The banks stand in two rows of four. The gaps between them are the least
 # that hold their units and put every bank at the same place under the top's
-# M6 and M7 straps, whose pitch is a whole number of grid steps. The south and
-# north strips are as tall as their units need at STRIP_UTILIZATION, and the
-# west strip takes the width that makes the die OUTLINE_ASPECT times as wide
-# as it is tall. The results are kept on the block for the later steps.
+# M6 and M7 straps, whose pitch is a whole number of grid steps. The north
+# strip is as tall as its units need at STRIP_UTILIZATION and the south strip
+# at SOUTH_STRIP_UTILIZATION, and the west strip takes the width that makes
+# the die OUTLINE_ASPECT times as wide as it is tall. The results are kept on
+# the block for the later steps.
 
 source $::env(FLOW_LEVEL)/units.tcl
 
@@ -42,6 +43,7 @@ foreach inst [$block getInsts] {
 set grid     $::env(OUTLINE_GRID)
 set margin   $::env(CORE_MARGIN)
 set fill     $::env(STRIP_UTILIZATION)
+set fill_s   $::env(SOUTH_STRIP_UTILIZATION)
 set aspect   $::env(OUTLINE_ASPECT)
 set pitch    $::env(TOP_STRAP_PITCH)
 
@@ -75,7 +77,7 @@ set array_y  [expr {2 * $bank_y + $gap_y}]
 # The core width depends on the west strip, so the strips are settled in turns
 set core_x [expr {$array_x + $::env(WEST_STRIP_MIN)}]
 for {set turn 0} {$turn < 8} {incr turn} {
-    set south  [on_grid [expr {$need(south) / $fill / $core_x}] $grid]
+    set south  [on_grid [expr {$need(south) / $fill_s / $core_x}] $grid]
     set north  [on_grid [expr {$need(north) / $fill / $core_x}] $grid]
     set core_y [expr {$south + $array_y + $north}]
     set die_y  [expr {$core_y + 2 * $margin}]
