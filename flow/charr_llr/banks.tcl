@@ -94,10 +94,16 @@ for {set column 0} {$column < 3} {incr column} {
 # ------------------------------------------------------------------------------
 
 # The placer keeps a region's cells inside it and all other cells outside, so
-# only the south and north units get one. Their regions leave a band of rows
+# only the south and north units get regions. They leave a band of rows
 # along the die edge free for the port buffers that placement adds, and the
 # west strip and the channel between the rows stay free for the other units
-# and for repair buffers.
+# and for repair buffers. The south strip is split in two. Each channel's
+# head stands in a region of its own over the eighth of the south edge that
+# holds its pins, in the lower CHANNEL_ROWS um of the strip, so that a
+# port's path to its input registers and their clock gates stays short. The
+# arbiters and multiplexers of all banks share the rows above. (Regions of
+# their own under each column, in top-route-11, left the head beats' long
+# wires without repeaters at placement, -400 ps, and broke the clock tree.)
 set band [expr {round($::env(PORT_BUFFER_BAND) * $units)}]
 set core_x0 [$core xMin]
 set core_y0 [$core yMin]
@@ -105,10 +111,19 @@ set core_x1 [$core xMax]
 set core_y1 [$core yMax]
 set array_y0 [expr {round($south * $units)}]
 set array_y1 [expr {$core_y1 - round([floorplan_figure strip_north] * $units)}]
+set split [expr {$core_y0 + $band + round($::env(CHANNEL_ROWS) * $units)}]
+if {$split >= $array_y0} {
+    utl::error FLW 953 "The channel rows ($::env(CHANNEL_ROWS) um) leave no rows of the south strip for the crossbar"
+}
+set share [expr {($core_x1 - $core_x0) / 8}]
 
 set boxes [dict create \
-    south [list $core_x0 [expr {$core_y0 + $band}] $core_x1 $array_y0] \
+    crossbar [list $core_x0 $split $core_x1 $array_y0] \
     north [list $core_x0 $array_y1 $core_x1 [expr {$core_y1 - $band}]]]
+for {set channel 0} {$channel < 8} {incr channel} {
+    dict set boxes channel$channel [list [expr {$core_x0 + $channel * $share}] [expr {$core_y0 + $band}] \
+                                        [expr {$core_x0 + ($channel + 1) * $share}] $split]
+}
 dict for {strip box} $boxes {
     set region($strip) [odb::dbRegion_create $block "strip_$strip"]
     $region($strip) setRegionType INCLUSIVE
@@ -120,7 +135,16 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
         continue
     }
-    set strip [unit_strip [$inst getName]]
+    set name [$inst getName]
+    set strip [unit_strip $name]
+    # Instance names may keep the escapes of their bus indices
+    if {$strip eq "south"} {
+        if {[regexp {^g_channel(?:_reset)?\\?\[([0-7])\\?\]\.} $name -> channel]} {
+            set strip channel$channel
+        } else {
+            set strip crossbar
+        }
+    }
     if {[info exists group($strip)]} {
         $group($strip) addInst $inst
         incr members($strip)

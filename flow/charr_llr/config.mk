@@ -44,6 +44,9 @@ export STRIP_UTILIZATION   = 0.45
 # multiplexers, whose wires to every column and to the banks' south pins
 # overfilled a strip at 0.45 (top-route-7 and top-route-8); it has more rows
 export SOUTH_STRIP_UTILIZATION = 0.25
+# Rows of the south strip, above the port buffer band, that hold the channel
+# heads, each over its own eighth of the south edge
+export CHANNEL_ROWS        = 10.8
 export WEST_STRIP_MIN      = 10.8
 export CHANNEL_GAP_MIN     = 4.32
 export CHANNEL_GAP_MAX     = 12.0
@@ -105,7 +108,10 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_LEVEL)/scan_stitch.tcl
 # ------------------------------------------------------------------------------
 
 export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 15
+# The margin covers what routing took from the port registers' hold in
+# top-route-10 (14 ps at FF); at 30 ps (top-route-11, with other changes)
+# the repair ran out of buffers
+export HOLD_SLACK_MARGIN      = 20
 export HOLD_BUFFER_PERCENT    = 45
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_GATE_REACH       = 40

@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {[llength $bank_rows] == 0} {
-    utl::error FLW 950 "No bank instance to place the M6 straps against"
+    utl::error FLW 955 "No bank instance to place the M6 straps against"
 }
 set core_y0 [expr {double([[$block getCoreArea] yMin]) / $units}]
 set pair_half [expr {(0.288 + 0.096) / 2}]
@@ -44,10 +44,10 @@ set m6_offset [expr {fmod([lindex $bank_rows 0] - $pair_half - $core_y0, $::env(
 foreach row $bank_rows {
     set phase [expr {fmod($row - $pair_half - $core_y0 - $m6_offset, $::env(TOP_STRAP_PITCH))}]
     if {abs($phase) > 1e-3 && abs($phase - $::env(TOP_STRAP_PITCH)) > 1e-3} {
-        utl::error FLW 951 "The bank rows are not a whole number of M6 pitches apart"
+        utl::error FLW 956 "The bank rows are not a whole number of M6 pitches apart"
     }
 }
-utl::info FLW 952 [format "M6 straps at an offset of %.3f um, a pair across each bank's middle row" $m6_offset]
+utl::info FLW 957 [format "M6 straps at an offset of %.3f um, a pair across each bank's middle row" $m6_offset]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 \
     -pitch $::env(TOP_STRAP_PITCH) -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 \

@@ -24,4 +24,13 @@ foreach region [$block getRegions] {
 
 repair_timing_helper -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
+
+# The functional constraints hold scan_en low, so the repairs leave the scan
+# enable's nets alone, and the clock gate copies had stretched some of them
+# over most of the die (slews of about 1 ns at gate SE pins in top-route-10).
+# The nets are repaired with the case analysis lifted for the repair alone.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
 check_placement -verbose
