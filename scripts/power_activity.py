@@ -396,7 +396,10 @@ def command_summary(args):
         print("%-8s %12.4f %14.4f %7.1f%%" % (level, power["idle"][level] * 1e3, power["workload"][level] * 1e3,
                                               100 * power["idle"][level] / max(power["workload"][level], 1e-30)))
     print("%-8s %12.4f %14.4f %7.1f%%" % ("sum", idle * 1e3, workload * 1e3, 100 * ratio))
-    print("Reported groups over all levels, top's estimated tree not included")
+    if trees["idle"]["top"]["buffers"] == 0:
+        print("Reported groups over all levels, top's estimated tree not included")
+    else:
+        print("Reported groups over all levels")
     print("%-14s %12s %14s" % ("Group", "Idle (mW)", "Workload (mW)"))
     for group in GROUPS:
         print("%-14s %12.4f %14.4f" % (group, by_group[("idle", group)] * 1e3, by_group[("workload", group)] * 1e3))

@@ -140,8 +140,12 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # ECO
 # ------------------------------------------------------------------------------
 
-export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN  = 5
+# Sign-off read top-route-12 12 ps worse in setup and 14 ps worse in hold
+# than the ECO's own timing of the same layout, and top-route-13 (margins of
+# 20 ps) 23 ps worse at a bank output into a clock gate's enable, so the ECO
+# aims that much higher
+export ECO_SETUP_MARGIN = 35
+export ECO_HOLD_MARGIN  = 20
 export ECO_ROUNDS       = 3
 
 # ------------------------------------------------------------------------------
