@@ -113,46 +113,55 @@ The top is a 1.2:1 rectangle around two rows of four banks. The gaps
 between the banks are the least that hold their units and that put every
 bank at the same place under the top's M6 and M7 straps, whose pitch is
 8.64 um (four grid steps). A bank and its gap must therefore add up to a
-whole number of strap pitches. The south and north strips are as tall as
-their units need at 45% utilization, and the west strip takes the width
-that gives the 1.2:1 outline. The core margin is 2.16 um. The unit areas
-that the outline step measured for the first top placements
-(``top-place-1`` onward) are listed below, with the sizes that follow from
-them.
+whole number of strap pitches. The north strip is as tall as its units need
+at 45% utilization and the south strip at 25%, and the west strip takes
+the width that gives the 1.2:1 outline. The core margin is 2.16 um. The
+unit areas that the outline step measured for ``top-place-9`` are listed
+below, with the sizes that follow from them.
 
 =============== ============ ==================================== ===========
 Strip           Units (um2)  Arithmetic                           Size (um)
 =============== ============ ==================================== ===========
 Column gaps     none         77.76 + 8.64 = 10 x 8.64             8.64
 Row gap         233.1        142.56 + 4.32 = 17 x 8.64            4.32
-South           1,943.6      1,943.6 / 0.45 / 384.48 = 11.2       12.96
-North           2,805.4      2,805.4 / 0.45 / 384.48 = 16.2       17.28
-West            261.6        384.48 - 336.96                      47.52
+South           2,114.0      2,114.0 / 0.25 / 395.28 = 21.4      21.60
+North           2,805.8      2,805.8 / 0.45 / 395.28 = 15.8      17.28
+West            263.6        395.28 - 336.96                      58.32
 =============== ============ ==================================== ===========
 
+The south strip holds the channel heads, the arbiters and the beat
+multiplexers of all eight banks. Each channel's head beat (64 data bits and
+12 bits of slot, plane and local word) runs along it to the arbiters of
+all four columns, and each arbiter's beat runs up into its bank's south
+pins. In ``top-route-7`` and ``top-route-8`` the strip was 12.96 um tall at
+45%, and global routing left 35 and 24 gcell edges over capacity there,
+with the repair buffers of the last stages crowded into the same rows. Its
+utilization is therefore 25%.
+
 The bank array is 4 x 77.76 + 3 x 8.64 = 336.96 um wide and 2 x 142.56 +
-4.32 = 289.44 um tall. The core is 12.96 + 289.44 + 17.28 = 319.68 um tall,
-so the die is 324.00 um tall and 1.2 x 324.00 = 388.80 um wide, with a core
-width of 384.48 um. The west strip needs only about 2 um for its units, and
-its width of 47.52 um comes from the outline ratio alone. The row gap
-holds its units at 233.1 / (336.96 x 4.32) = 16% density. The unit areas
-moved by a few um2 with the RTL in the later runs, and the outline of
-``top-place-4`` is the same.
+4.32 = 289.44 um tall. The core is 21.60 + 289.44 + 17.28 = 328.32 um tall,
+so the die is 332.64 um tall and, on the 2.16 um grid, 399.60 um wide
+(1.201:1), with a core width of 395.28 um. The west strip needs only about
+2 um for its units, and its width comes from the outline ratio alone. The
+row gap holds its units at 233.1 / (336.96 x 4.32) = 16% density. The
+outlines of ``top-place-4`` to ``top-place-6`` had a south strip of 12.96
+um and a die of 388.80 x 324.00 um.
 
 2.2 Banks and channels
 ----------------------
 
 The banks stand in orientation ``R0``. Column ``c`` holds bank ``2c`` in the
 south row and bank ``2c+1`` in the north row, so each column's LLR pins
-face the north edge above it. The bank origins are listed below.
+face the north edge above it. The bank origins of ``top-place-9`` are
+listed below.
 
 ====== ================ ================
 Column South row (um)   North row (um)
 ====== ================ ================
-0      49.68, 15.12     49.68, 162.00
-1      136.08, 15.12    136.08, 162.00
-2      222.48, 15.12    222.48, 162.00
-3      308.88, 15.12    308.88, 162.00
+0      60.48, 23.76     60.48, 170.64
+1      146.88, 23.76    146.88, 170.64
+2      233.28, 23.76    233.28, 170.64
+3      319.68, 23.76    319.68, 170.64
 ====== ================ ================
 
 Each channel between the banks is at most 12 um wide, as the specification
@@ -165,15 +174,18 @@ of the crossbar and the gather registers of the south row. Rows are cut
 
 The south and north units are held to their strips by placement regions.
 The regions leave a band of rows 1.08 um deep along the south and north die
-edges free for the buffers that placement adds at the ports. The west strip
-and the row gap have no region, so they stay open for the other units and
-for repair buffers.
+edges free for the buffers that placement adds at the ports. The south
+strip has nine regions. In its lower 10.8 um, each channel's head (skid,
+beat checks and its port-group reset synchronizer) has a region over the
+eighth of the south edge that holds its pins (49.41 um wide), so that a
+port's path to its input registers and their clock gates stays short. The
+arbiters and beat multiplexers of all eight banks share the rows above, up
+to the banks. The west strip and the row gap have no region, so they stay
+open for the other units and for repair buffers. The regions serve global
+placement only and are removed before the repair after the clock tree.
 
-The head beat of each channel (64 data bits and 12 bits of slot, plane and
-local word) runs along the south strip to the arbiters of all four
-columns, more than 600 horizontal wires in all. The top routes on M2 to
-M7, so these can also cross the south row of banks on M6 and M7. Routing
-has not run yet, so the use of those layers is unchecked.
+The head beats, more than 600 horizontal wires in all, can also cross the
+south row of banks on M6, since the banks use M1 to M5 only.
 
 2.3 Pins
 --------
@@ -245,28 +257,62 @@ listed below.
 Layer               Width    Spacing      Pitch        Offset
 =================== ======== ============ ============ ====================
 M5 straps (strips)  0.12     0.072        4.32         1.056
-M6 straps           0.288    0.096        8.64         2.16
+M6 straps           0.288    0.096        8.64         across the bank rows
 M7 straps           0.288    0.096        8.64         2.16
 =================== ======== ============ ============ ====================
 
 The vias between M6 and M7 use a cut pitch of 0.078 um, because the
 default via arrays break the V6 cut spacing of 45 nm.
 
+The M6 straps are placed so that one VSS and VDD pair straddles the middle
+row of each bank: the grid step computes the offset from the bank
+placements (6.288 um from the core's south edge in ``top-place-9``) and
+stops if the two bank rows are not a whole number of pitches apart. The
+top's drop analysis lays each bank's current on the bank's M5 straps at
+their middle row. With the straps at the former offset of 2.16 um that
+current ran some 4 um along each 0.12 um M5 strap to the nearest M6 strap,
+which gave most of the drop of 2.51% (VDD) and 2.53% (VSS) in the
+sign-off of ``top-route-7``. Trial analyses of the ``top-place-6`` grid with
+the same solver and the same loads read 2.59% as built and 0.66% with a
+pair across each middle row, both fed over the whole M7 straps.
+
 Because a bank and its gap are a whole number of strap pitches in both
 directions, every bank meets the M6 and M7 straps at the same place. In the
-DEF of ``top-place-4`` the VSS straps have their centres 6.480 um and the
-VDD straps 6.864 um from each bank's origin, and then every 8.64 um, in
-both directions. These positions are part of the bank interface. The bank's
-drop analysis is fed only where its M5 straps cross these M6 straps, as
-the CHARR-LLR Design Specification, section 5.1, requires.
+DEF of ``top-place-9`` the M6 VSS straps have their centres 1.968 um and the
+VDD straps 2.352 um from each bank's origin, and then every 8.64 um; the
+pair at 71.088 and 71.472 um straddles the middle row at 71.28 um. The M7
+VSS straps lie 4.320 um and the VDD straps 4.704 um from each bank's west
+edge, and then every 8.64 um. These positions are part of the bank
+interface. The bank's drop analysis is fed only where its M5 straps cross
+these M6 straps, as the CHARR-LLR Design Specification, section 5.1,
+requires (``signoff/llr_bank.power.toml``, written by
+``scripts/bank_feed_points.py`` from the bank's and the top's DEF).
 
-3.3 Drop budget
----------------
+3.3 Chip grid and drop budget
+-----------------------------
+
+The top is fed where its M7 straps cross an assumed chip-level M8 grid of
+horizontal strap pairs, VSS below VDD with their centres 1.6 um apart. One
+pair lies across the middle row of each bank row (95.04 um and 241.92 um
+from the die's south edge in ``top-place-9``) and further pairs follow at
+a sixth of the row pitch, 146.88 / 6 = 24.48 um, over the whole die, so
+that a feed lies within about 12 um of every point of an M7 strap.
+``scripts/power_sources.py`` writes these feed points
+(``signoff/charr_llr.power.toml``, 598 per net in ``top-place-9``) from the
+top's placed DEF and the bank's LEF. In trial analyses of the
+``top-place-6`` grid with a pair across each bank row, VDD dropped 0.83%
+at these feeds; M8 lines every 25 um that miss the bank rows gave 1.48% to
+2.04% for VDD and over 5% for VSS. The VSS figures of those trials also
+showed a worst point at the east end of the south strip that the sign-off
+of ``top-route-7`` did not show. The sign-off of ``top-route-14``, fed at
+the 598 points of each net, read 1.29% on VDD and 1.26% on VSS, and the
+bank's own sign-off at the new M6 positions 0.211%, which adds to 1.50%
+against the 2.5% of the specification.
 
 The static drop is shared between the levels as the CHARR-LLR Design
 Specification, section 5.2, gives it (1.0% for a bank from the M6 crossings
 to its cells and memories, 1.5% for the top from its feed points to the
-crossings). No power-grid analysis has run yet at either level.
+crossings).
 
 4 Clock
 =======
@@ -281,11 +327,15 @@ insertion delay of about 250 ps at SS (``bank-route-8``). The top's tree
 treats each bank's clock pin as a sink with the insertion delay of the
 bank's timing view, and clocks its own registers through copies of each
 clock gate, one for every 40 um square of the gate's registers, so that no
-gate's branch spans the die. At SS the top's registers are clocked at 574
-to 622 ps and the bank pins at 315 to 334 ps, which puts the bank's
-registers at about 567 to 586 ps (``top-route-4``). The planned trunk
-and H-tree to the banks were not built as such: the tree builder made the
-tree from the west pin under the skew bound.
+gate's branch spans the die. In ``top-route-14`` the 138 gates got 390
+copies, which took over 5,053 registers, and the tree builder reported a
+latency of 356.1 ps (the bank pins) to 657.3 ps at SS, a skew of 64.4 ps
+between the sinks that it balances, with the bank pins counted at the
+insertion delay of their view, and 149.7 ps between all registers by the
+timer, derates and the gates' own lead included. The planned trunk and
+H-tree to the banks were not built as such: the tree builder made the tree
+from the west pin under the skew bound. The skew at the port registers is
+measured by the flat timing script (``make flat-timing``).
 
 5 Bank port budgets
 ===================

@@ -414,9 +414,9 @@ Figure                     Planned          Built                 Run
 ========================== ================ ===================== ================
 Bank die                   86 x 148 um      77.76 x 142.56 um     ``bank-place-1``
 Bank utilization           54%              54.00%                ``bank-place-1``
-Top die                    395 x 330 um     388.80 x 324.00 um    ``top-place-4``
-Gap between bank columns   12 um            8.64 um               ``top-place-4``
-Gap between bank rows      12 um            4.32 um               ``top-place-4``
+Top die                    395 x 330 um     399.60 x 332.64 um    ``top-place-9``
+Gap between bank columns   12 um            8.64 um               ``top-place-9``
+Gap between bank rows      12 um            4.32 um               ``top-place-9``
 ========================== ================ ===================== ================
 
 The arithmetic behind the built outlines, the placement of macros, banks
@@ -461,9 +461,11 @@ interface. The drop analysis of the bank is fed only at the crossings of
 its M5 straps with those M6 straps. The strap metal between a crossing and
 the load is then in the bank analysis alone, and no piece of strap falls
 between the two analyses. The top is fed where an assumed chip-level M8
-grid of 25 um pitch crosses its M7 straps. Across the 324 um height that
-grid gives about 13 horizontal M8 lines. The pitches and offsets of both
-levels are given in the CHARR-LLR Floorplan Note.
+grid crosses its M7 straps. The grid has horizontal VSS and VDD strap
+pairs, one pair across the middle row of each bank row and further pairs
+at a sixth of the bank row pitch (24.48 um), so that about 14 pairs cross
+the die. The pitches and offsets of both levels are given in the CHARR-LLR
+Floorplan Note.
 
 5.2 Drop budget
 ---------------

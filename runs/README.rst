@@ -45,6 +45,16 @@ top-place-6     top      placement    +50.2     0           +23.4    n/a      n/
 top-route-8     top      detailed     -122.3    -10,486.9   +8.5     24       n/a   n/a
                          route
 top-route-8     top      ECO          stopped   n/a         n/a      n/a      371   n/a
+top-place-9     top      placement    +33.9     0           +16.1    n/a      n/a   6,032.5
+top-route-9     top      ECO          -61.4     -2,775.4    +5.8     195      0     n/a
+top-route-10    top      ECO          -20.5     -59.1       -14.0    44       0     n/a
+top-route-11    top      placement    -400.1    n/a         n/a      n/a      n/a   n/a
+top-place-12    top      placement    +10.0     0           +10.8    n/a      n/a   6,138.7
+top-route-12    top      ECO          +0.2      0           +8.6     66       0     n/a
+top-route-12    top      sign-off     -12.3     -77.2       -5.5     n/a      n/a   n/a
+top-route-13    top      sign-off     -0.8      -0.8        +6.5     66       n/a   n/a
+top-route-14    top      ECO          +33.7     0           +20.3    66       0     n/a
+top-route-14    top      sign-off     +31.7     0           +6.7     n/a      n/a   n/a
 =============== ======== ============ ========= =========== ======== ======== ===== ===========
 
 The area is that of the standard cells after placement repair, without taps
@@ -66,4 +76,13 @@ The runs of the project's other checks have records of their own:
 FF in ``flat-2``) and ``top-crossings-first.rst`` (the reset crossing and
 ``top-route-8``, whose ECO did not converge). The ``top-route-8`` timing at
 detailed routing is the ECO's reading of the extracted layout before its
-repair.
+repair. ``top-route-second.rst`` holds the second pass of the top
+(``top-place-9`` to ``top-route-14``): from ``top-route-9`` on the ECO is
+the layout tool's routed repair, whose own reading fills the ECO rows, and
+the overflow column there is that of global routing. ``top-route-12`` and
+``top-route-13`` were judged by sign-off's slack and electrical checks
+alone, ``top-route-14`` by a whole sign-off run. ``deck-baseline-first.rst``
+records sign-off's decks on the flow's stock ASAP7 block,
+``power-second.rst`` idle power and SLVT share on both routed levels
+(``power-2``), ``flat-timing-second.rst`` flat timing of ``top-route-14``
+(``flat-3``) and ``rtl-freeze.rst`` the RTL freeze with both outlines.
