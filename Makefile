@@ -13,7 +13,7 @@ config_value = $(shell sed -n 's/^export $(2) *= *//p' flow/$(1)/config.mk)
 
 .PHONY: top-feed-points bank-feed-points
 .PHONY: all synth-bank place-bank cts-bank route-bank eco-bank final-bank bank-views equivalence-bank synth-top place-top early pictures \
-        check-floorplan check-floorplan-top check-floorplan-bad clean-bank clean-top
+        check-floorplan check-floorplan-top check-floorplan-top-bad check-floorplan-bad clean-bank clean-top
 
 all: place-bank place-top
 
@@ -271,6 +271,18 @@ check-floorplan-top: $(TOP_WORK)/placed.def
 # The check must fail on a layout with known faults and a wrong layer setting
 BAD_CHECKS := routing_setting macro_orientation clock_pin scan_chains
 
+# Column 0 moved 4.32 um west widens its channel to 12.96 um, which must fail
+check-floorplan-top-bad: $(TOP_WORK)/placed.def
+	sed -E 's/^( *- u_bank[01] llr_bank \+ FIXED \( )60480 /\156160 /' $< > $(TOP_WORK)/placed_bad.def
+	test $$(grep -c '^ *- u_bank[01] llr_bank + FIXED ( 56160 ' $(TOP_WORK)/placed_bad.def) -eq 2 || { echo "no bank was moved"; exit 1; }
+	$(call check_env,charr_llr,$(call cell_lefs,$(TOP_VT)) $(BANK_LEF)) CHECK_STAGE=placed \
+	  CHECK_DEF=$(TOP_WORK)/placed_bad.def openroad -no_init -exit scripts/check_floorplan.tcl \
+	  > $(TOP_WORK)/check_bad.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|Error)' $(TOP_WORK)/check_bad.log; \
+	test $$status -ne 0 && grep -q '^FAIL  channel_width' $(TOP_WORK)/check_bad.log \
+	  || { echo "check passed a channel of 12.96 um"; exit 1; }; \
+	echo "check failed on the wide channel, as it must"
+
 check-floorplan-bad: $(BANK_WORK)/placed.def
 	sed -f tests/cases/check_floorplan_bad.sed $< > $(BANK_WORK)/placed_bad.def
 	$(call check_env,llr_bank,$(BANK_LEFS)) CHECK_FLOW_TOP_LAYER=M7 CHECK_STAGE=placed \
@@ -475,6 +487,38 @@ idle-power-bad: $(POWER_INPUTS)
 	  test $$status -ne 0 && grep -q '^FAIL  idle standard-cell power' $(POWER_WORK)/bad/summary.txt \
 	    || { echo "the check passed the workload as idle"; exit 1; }; \
 	  echo "the check failed on the workload window, as it must"
+
+# ------------------------------------------------------------------------------
+# Static drop of both levels added
+# ------------------------------------------------------------------------------
+
+# The bank's drop from the top's M6 crossings and the top's from its feeds to
+# those crossings add on each rail; both levels' sign-off runs must be there
+.PHONY: ir-total ir-total-bad
+
+IR_LEVELS := llr_bank=$(BUILD)/signoff/llr_bank charr_llr=$(BUILD)/signoff/charr_llr
+IR_BAD    := $(BUILD)/checks/ir_bad
+
+ir-total:
+	python3 scripts/ir_total.py $(IR_LEVELS)
+
+# The top's VDD figure raised to 2.40% must fail the sum, and a level without
+# its VSS analysis must fail too
+ir-total-bad:
+	rm -rf $(IR_BAD) && mkdir -p $(IR_BAD)/raised/ir $(IR_BAD)/missing/ir
+	cp $(BUILD)/signoff/charr_llr/ir/VDD.log $(BUILD)/signoff/charr_llr/ir/VSS.log $(IR_BAD)/raised/ir/
+	sed -i -E 's/^(Percentage drop *: *)[0-9.]+/\12.40/' $(IR_BAD)/raised/ir/VDD.log
+	! cmp -s $(BUILD)/signoff/charr_llr/ir/VDD.log $(IR_BAD)/raised/ir/VDD.log || { echo "no figure was raised"; exit 1; }
+	cp $(BUILD)/signoff/charr_llr/ir/VDD.log $(IR_BAD)/missing/ir/
+	python3 scripts/ir_total.py llr_bank=$(BUILD)/signoff/llr_bank charr_llr=$(IR_BAD)/raised > $(IR_BAD)/raised.log 2>&1; \
+	  status=$$?; cat $(IR_BAD)/raised.log; \
+	  test $$status -ne 0 && grep -q '^FAIL  VDD' $(IR_BAD)/raised.log && grep -q '^PASS  VSS' $(IR_BAD)/raised.log \
+	    || { echo "the check passed a raised drop"; exit 1; }
+	python3 scripts/ir_total.py llr_bank=$(BUILD)/signoff/llr_bank charr_llr=$(IR_BAD)/missing > $(IR_BAD)/missing.log 2>&1; \
+	  status=$$?; cat $(IR_BAD)/missing.log; \
+	  test $$status -ne 0 && grep -q '^FAIL  charr_llr VSS' $(IR_BAD)/missing.log \
+	    || { echo "the check passed a missing analysis"; exit 1; }
+	@echo "the check failed on the raised and the missing drop, as it must"
 
 # ------------------------------------------------------------------------------
 # Baseline of the sign-off decks
