@@ -85,4 +85,6 @@ alone, ``top-route-14`` by a whole sign-off run. ``deck-baseline-first.rst``
 records sign-off's decks on the flow's stock ASAP7 block,
 ``power-second.rst`` idle power and SLVT share on both routed levels
 (``power-2``), ``flat-timing-second.rst`` flat timing of ``top-route-14``
-(``flat-3``) and ``rtl-freeze.rst`` the RTL freeze with both outlines.
+(``flat-3``), ``own-checks-second.rst`` every own check on the frozen
+layouts with its failing case, and ``rtl-freeze.rst`` the RTL freeze with
+both outlines.

@@ -51,3 +51,54 @@ There is no LVS deck for ASAP7: the check traced metal and vias to the cell
 pins and extracted no device. With the whole straps as sources the drop
 was 0.107 %, so the crossings double it, and the top's own share is judged
 in the top's run.
+
+Second run: new feed points
+===========================
+
+The top's M6 straps moved so that a pair straddles each bank's middle row
+(CHARR-LLR Floorplan Note, section 3.2), and the bank's feed points were
+written again from the new positions (``signoff/llr_bank.power.toml``, 17
+M6 straps over the bank). The whole sign-off then ran again on the
+unchanged layout of ``bank-route-8`` (``signoff run signoff/llr_bank.toml
+-j 6 --record``, 13 minutes, commit fd03cd3 with the arbiter change of the
+top in the bank's bench) and ended in SIGNOFF PASS. The drop was 0.211% on
+each rail (limit 1.0%); every other figure equalled that of the first run.
+Its verdict lines, with the times left out:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  design       14 of 14 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        33 of 33 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  crossings    2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  power        3 of 3 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          20 of 20 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS llr_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
