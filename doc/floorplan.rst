@@ -124,8 +124,8 @@ Strip           Units (um2)  Arithmetic                           Size (um)
 =============== ============ ==================================== ===========
 Column gaps     none         77.76 + 8.64 = 10 x 8.64             8.64
 Row gap         233.1        142.56 + 4.32 = 17 x 8.64            4.32
-South           2,114.0      2,114.0 / 0.25 / 395.28 = 21.4      21.60
-North           2,805.8      2,805.8 / 0.45 / 395.28 = 15.8      17.28
+South           2,114.0      2,114.0 / 0.25 / 395.28 = 21.4       21.60
+North           2,805.8      2,805.8 / 0.45 / 395.28 = 15.8       17.28
 West            263.6        395.28 - 336.96                      58.32
 =============== ============ ==================================== ===========
 

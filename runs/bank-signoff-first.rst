@@ -3,9 +3,9 @@
    bank-signoff-first.rst - first whole sign-off run of the bank partition
    ==========================================================================
 
-===================================================
+======================================================
 Run record: first whole sign-off of the bank partition
-===================================================
+======================================================
 
 The whole sign-off of ``llr_bank`` ran on the routed layout of
 ``bank-route-8``, with the bank's drop analysis fed at the 288 crossings of

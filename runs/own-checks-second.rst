@@ -3,9 +3,9 @@
    own-checks-second.rst - the project's own checks on the frozen layouts
    ==========================================================================
 
-=======================================================
+===============================================================
 Run record: own checks on ``bank-route-8`` and ``top-route-14``
-=======================================================
+===============================================================
 
 Every own check of the project ran on the layouts of the frozen RTL, and
 each ran once more on its faulty input, where it must fail. The checks and

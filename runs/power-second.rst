@@ -3,9 +3,9 @@
    power-second.rst - idle power and threshold share on both routed levels
    ==========================================================================
 
-=======================================================
+=========================================================
 Run record: idle power and SLVT share, both levels routed
-=======================================================
+=========================================================
 
 ``make idle-power`` and ``make vt-share`` ran again, by the method of
 ``power-first.rst``, on the routed bank (``bank-route-8``) and the routed

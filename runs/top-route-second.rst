@@ -143,9 +143,11 @@ ECO after three rounds              setup +33.7 ps, hold +20.3 ps, no slew,
                                     capacitance or fanout violation
 =================================== ===========================================
 
-Global routing did not reach zero overflow: 66 gcell edges stayed over the
-reserved capacity, which detailed routing then closed with no violation.
-The target of no overflow before detailed routing is not met.
+Global routing did not reach zero overflow: 66 gcell edges (68 tracks,
+most on M4) stayed over the capacity left after the reserve, though none
+was short of real tracks, and detailed routing then closed with no
+violation. The target of no overflow before detailed routing is not met
+by the router's own measure, which counts the reserve.
 
 6 Sign-off of ``top-route-14``
 ==============================
