@@ -131,16 +131,17 @@ Faults of the RTL alone are left to the run records.
        bank interface, and the bank analysis is fed only at their
        crossings with its M5 straps.
      - Sign-off ``ir`` run of the bank with its sources at the M6
-       crossings, and the top's run, summed against 2.5% (planned, not
-       yet run)
+       crossings (0.211%), and the top's run (1.29% and 1.26%), summed
+       against 2.5% by ``make ir-total``: 1.50% and 1.47%. Passes
+       (``own-checks-second``)
    * - R11
      - minor
      - About 1,900 port and channel pipeline flip-flops were in no gated
        group and toggled while idle, against the 15% idle limit.
      - Each port group and pipeline register is gated by its own valid.
-     - Idle power run, with the ten largest idle contributors listed
-       (planned). The ``idle`` bench run that gives its activity passes
-       (``rtl-bench-first``).
+     - Idle power run, with the ten largest idle contributors listed:
+       11.6% with both levels routed (``power-2``). The ``idle`` bench run
+       that gives its activity passes (``rtl-bench-first``).
    * - S1
      - serious
      - With the decoder stalled over the end of a slot, an emission could
@@ -175,10 +176,11 @@ Faults of the RTL alone are left to the run records.
      - minor
      - The top's IR-drop analysis had no load for the standard cells of
        the banks.
-     - Each bank is to be loaded in the top's analysis with 16.5 mW of
-       macros plus its standard-cell power under the workload, at the M5
-       and M6 crossings. Open until the first power-grid analysis.
-     - Sign-off ``ir`` run of the top with the bank loads (planned, open)
+     - Each bank is loaded in the top's analysis with the 23.48 mW of its
+       own run (20.7 mW of macros and its standard cells under the
+       workload).
+     - Sign-off ``ir`` run of the top with the bank loads: 1.29% on VDD
+       and 1.26% on VSS against the top's 1.5% (``top-route-14``)
    * - S5
      - serious
      - A slot was freed before its threshold proposal was written, and the

@@ -19,11 +19,14 @@ Specification, and its floorplan in the CHARR-LLR Floorplan Note.
 ====================== ================================= ==================
 View                   Content                           State
 ====================== ================================= ==================
-GDS                    Assembled block, banks included   planned
+GDS                    Assembled block, banks included   built
+                                                         (``make final-top``)
 Abstract LEF           Outline, pins, obstructions       planned
 Liberty                One view per corner (SS, TT, FF)  planned
-Netlist                Verilog of the routed block       planned
-SPEF                   Parasitics per corner             planned
+Netlist                Verilog of the routed block       built
+SPEF                   Parasitics per corner             one extraction
+                                                         built by the flow;
+                                                         per corner planned
 Constraints            ``func`` and ``shift`` SDC        in ``constraints/``
 Port budgets           CHARR-LLR Design Specification,   written
                        section 7.2, and CHARR-LLR
@@ -62,9 +65,11 @@ File in ``build/llr_bank/``         Content
 The timing models are written from the bank's functional constraints with
 ``set_driving_cell`` passed over, because a port driver would add its
 delay to every arc of the model. The top supplies its own drivers. The
-placements recorded so far (``top-place-1`` to ``top-place-4``) used views
-written from the placed bank of ``bank-place-1``, with estimated wires and
-ideal clocks, so their timing at the bank pins is an estimate.
+first placements (``top-place-1`` to ``top-place-4``) used views written
+from the placed bank of ``bank-place-1``, with estimated wires and ideal
+clocks. From ``top-route-7`` on, the top is built and signed off on the
+views of the routed bank (``bank-route-8``), each corner written in a
+session of its own.
 
 3 Supplies
 ==========

@@ -486,10 +486,11 @@ Total                                           16.5
 
 All macros are taken as active at once, which gives 8 x 16.5 = 132 mW of
 macro power for the block. In the top's analysis each bank is a load of
-16.5 mW plus its standard-cell power under the sustained workload, placed
-at the M5 and M6 crossings over it. Until the first power-grid analysis
-has run, this loading is planned and unchecked. The drop figures of both
-levels are in the run records, and their sum is judged against 2.5%.
+16.5 mW plus its standard-cell power under the sustained workload; the
+sign-off of the top counts each bank at the 23.48 mW of the bank's own
+run. The drop figures of both levels are in the run records, and
+``make ir-total`` judges their sum against 2.5% rail by rail (1.50% on VDD
+and 1.47% on VSS for ``bank-route-8`` and ``top-route-14``).
 
 6 Clocking
 ==========
