@@ -55,6 +55,8 @@ top-route-12    top      sign-off     -12.3     -77.2       -5.5     n/a      n/
 top-route-13    top      sign-off     -0.8      -0.8        +6.5     66       n/a   n/a
 top-route-14    top      ECO          +33.7     0           +20.3    66       0     n/a
 top-route-14    top      sign-off     +31.7     0           +6.7     n/a      n/a   n/a
+top-route-15    top      ECO          +35.8     0           +20.2    8        0     n/a
+top-route-16    top      global route n/a       n/a         n/a      2        n/a   n/a
 =============== ======== ============ ========= =========== ======== ======== ===== ===========
 
 The area is that of the standard cells after placement repair, without taps

@@ -147,7 +147,13 @@ Global routing did not reach zero overflow: 66 gcell edges (68 tracks,
 most on M4) stayed over the capacity left after the reserve, though none
 was short of real tracks, and detailed routing then closed with no
 violation. The target of no overflow before detailed routing is not met
-by the router's own measure, which counts the reserve.
+by the router's own measure, which counts the reserve. Two trials from the
+same tree with less reserve on M2 to M5 (``top-route-15`` at 15%,
+``top-route-16`` at 10%) still left 8 and 2 gcell edges over, so the
+overflow sits in a few local spots rather than in the strip as a whole;
+``top-route-15`` closed detailed routing and its ECO (+35.8 ps setup,
++20.2 ps hold by the ECO), ``top-route-16`` was stopped in detailed
+routing, and neither was taken, since neither met the target either.
 
 6 Sign-off of ``top-route-14``
 ==============================
