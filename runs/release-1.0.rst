@@ -88,17 +88,23 @@ ran on the working build afterwards (section 4).
 4 Release bars
 ==============
 
-``signoff run --release`` ran afterwards on the working build of the same
-layouts, each level with its own output folder. The bank's run gave SIGNOFF
-PASS (29 checks passed, its recorded figures compared). The top's run gave
-SIGNOFF FAIL on two checks, with the other 28 passed::
+``signoff run --release`` ran on the working build of the same layouts,
+whose DEFs equal the release run's byte for byte, the bank first and then
+the top, each into its default report folder, so that the top's levels
+check read the bank's whole release report. Both levels gave SIGNOFF PASS,
+with every recorded figure compared and no sign-off item open::
 
-  FAIL  levels       llr_bank build/signoff/llr_bank/report.json says PARTIAL
-  FAIL  record       power_mw 18.375, recorded as 208.49 (within 4.17)
+  SIGNOFF PASS llr_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS charr_llr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Both come from the working build, not from the layouts. The bank's report
-at its default place was that of a DRC-only run, since the bank's release
-run wrote to a folder of its own, so the top's levels check found a partial
-report and the top's power lacked the banks' share (18.4 mW against the
-208.5 mW of the release run). The top's release bars were not run again,
-so the release is not yet cleared by them at the top.
+The bank's run took 11 min 0 s and the top's 39 min 42 s (peak 11.0 GB)
+at 8 and 12 cores. An earlier attempt gave the top SIGNOFF FAIL on its
+levels and record checks alone, because the bank's release run had written
+to a folder of its own and the bank's default folder still held a DRC-only
+report. The top's levels check then read a partial bank report, and its
+power lacked the banks' share (18.4 mW against 208.5 mW).
+
+V0.S.1 is among the rules that the stock blocks break too, which sign-off
+counts but does not judge. Its markers inside the kit's clock gates stay
+open in ``signoff/pending`` for the own DRC class check
+(``runs/drc-classes-first.rst``), and the release goes out with them.
