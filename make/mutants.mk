@@ -107,3 +107,50 @@ mutant-constraints-bad:
 	    && grep -q 'without the ready' $(MUTANT_WORK)/constraints_bad/collide.log \
 	    || { echo "the check passed beats taken one cycle short"; exit 1; }; \
 	  echo "the check failed on the short delay, as it must"
+
+# ------------------------------------------------------------------------------
+# Bank port assumptions at the top
+# ------------------------------------------------------------------------------
+
+.PHONY: mutant-assumptions mutant-assumptions-bad
+
+ASSUMPTION_WORK ?= $(BUILD)/mutant_assumptions
+
+# The top's job reads the top's RTL with the bank's submodules as black
+# boxes, whose outputs are free. The bank's job proves the one fact about a
+# bank that the top's emission proof takes for granted.
+ASSUMPTION_JOBS   := top_ports top_bank
+top_ports_sources := $(addprefix rtl/,clock_gate.v reset_sync.v port_reset_sync.v channel_skid.v \
+                       crossbar_arbiter.v crossbar_gap.v reg_file.v slot_sequencer.v command_broadcast.v \
+                       llr_gather.v llr_out_buffer.v hist_reduce.v valley_finder.v proposal_table.v \
+                       llr_bank.v charr_llr.v bank_ingress.v bank_emit_control.v bank_config.v bank_lane.v \
+                       bank_histogram.v sram_256x64.v) \
+                     $(addprefix $(MUTANT_TESTS)/,cell_models.v top_emission_tracker.sv top_ports.sv \
+                       top_probes.ys top_port_probes.ys top_ports.sby)
+top_bank_sources  := $(addprefix rtl/,clock_gate.v bank_emit_control.v llr_bank.v bank_ingress.v \
+                       bank_config.v bank_lane.v bank_histogram.v sram_256x64.v) \
+                     $(addprefix $(MUTANT_TESTS)/,cell_models.v top_emission_tracker.sv top_bank_idle.sv \
+                       top_bank_probes.ys top_bank.sby)
+
+# Tasks as job:task, the bank's first, since the top's emission proof
+# rests on it. Every bad task must fail with a trace.
+ASSUMPTION_PROOFS := top_bank:idle top_ports:m29 top_ports:m0 top_ports:m97 top_ports:m107
+ASSUMPTION_BAD    := top_bank:idle_short top_bank:idle_one_word top_bank:idle_unreset \
+                     top_ports:m29_witness top_ports:m29_bad top_ports:m0_witness top_ports:m0_bad \
+                     top_ports:m97_bad top_ports:m107_witness top_ports:m107_bad
+
+# $(call assumption_prepare,folder)
+define assumption_prepare
+	rm -rf $(1) && mkdir -p $(1)
+	$(foreach job,$(ASSUMPTION_JOBS),mkdir -p $(1)/$(job) && cp $($(job)_sources) $(1)/$(job)/;)
+endef
+
+mutant-assumptions:
+	$(call assumption_prepare,$(ASSUMPTION_WORK)/proofs)
+	$(call mutant_tasks,$(ASSUMPTION_WORK)/proofs,$(ASSUMPTION_PROOFS),0,proved) | tee $(ASSUMPTION_WORK)/proofs/summary.txt; \
+	  exit $${PIPESTATUS[0]}
+
+mutant-assumptions-bad:
+	$(call assumption_prepare,$(ASSUMPTION_WORK)/bad)
+	$(call mutant_tasks,$(ASSUMPTION_WORK)/bad,$(ASSUMPTION_BAD),2,trace found) | tee $(ASSUMPTION_WORK)/bad/summary.txt; \
+	  exit $${PIPESTATUS[0]}

@@ -106,3 +106,5 @@ The runs from ``top-route-17`` and ``bank-route-9`` on are recorded in
 ``latency-mutants-first.rst``. The sign-off rows of ``bank-route-14`` are
 those of the timing checks alone, and the whole sign-off of both final
 layouts is the release run (``release-1.0.rst``).
+``mutant-assumptions-first.rst`` records the proofs of the bank port
+assumptions at the top on the RTL.
