@@ -108,3 +108,25 @@ V0.S.1 is among the rules that the stock blocks break too, which sign-off
 counts but does not judge. Its markers inside the kit's clock gates stay
 open in ``signoff/pending`` for the own DRC class check
 (``runs/drc-classes-first.rst``), and the release goes out with them.
+
+5 Second draw of the DRC windows
+================================
+
+Sign-off's DRC reads a sample of the die's windows. To see whether the
+windows left out hide a rule that the sample passes, the drc check ran
+again on the same layouts with ``--seed 2`` (``signoff run ... --only drc
+--seed 2``, own output folders). Both levels passed, with markers only in
+the rules that sign-off does not judge. The table gives the V0.S.1 counts
+of both draws.
+
+=========== ================= =========================== ============
+Level       Windows (seed 2)  V0.S.1, default draw        V0.S.1, seed 2
+=========== ================= =========================== ============
+llr_bank    36 of 120         43                          46
+charr_llr   272 of 1,360      418                         446
+=========== ================= =========================== ============
+
+The pending rows of ``signoff/pending`` keep the counts of the default
+draw, which ``make drc-classes`` compares. The top's default draw also
+has 11 GATE.S.1 markers, a rule of the deck baseline, and the second draw
+has none.
