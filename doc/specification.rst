@@ -598,14 +598,17 @@ Run              Contents
 ``commands``     Every command in every slot state, a slot one beat short
                  and then aborted, an ``EMIT`` while the previous slot's
                  last words wait in the buffer, an abort at once followed
-                 by a reopen under contention, and a proposal read as the
-                 slot turns FREE.
+                 by a reopen under contention, a proposal read as the
+                 slot turns FREE, and a slot aborted while it fills during
+                 a stalled emission, reopened at once and completed.
 ``reset``        Reset in mid-traffic and mid-emission, a beat offered in
                  every cycle around reset entry, an access in the first
                  cycle after reset, and every status, proposal, histogram
                  and window register read after reset.
-``config``       Table halves in both orders, and table and map writes in
-                 the start cycles of an emission of that die and page type.
+``config``       Table halves in both orders, table and map writes
+                 acknowledged just before and after the ``EMIT`` of that
+                 die and page type, and the maps of every page type
+                 rewritten after the tables, each page type then emitted.
 ``collide``      Every channel sending to one bank, other collision
                  patterns, and error beats.
 ``valley``       Windows with ties, ``lo`` over ``hi`` and disabled.

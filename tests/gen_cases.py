@@ -783,6 +783,36 @@ def case_commands(case):
     case.end_emission()
     case.results(60)
     case.read(m.REG_ERROR_COUNT, at_least=1, at_most=1 + 4)
+
+    # Abort of a filling slot during a stalled emission, then reopen at once.
+    # The last beat of every bank is held back, so a word still counted from
+    # before the abort would show in the full bits.
+    case.write(m.REG_ERROR_COUNT, 0, 0)
+    case.open(1, 0, 3, 27)
+    case.fill(1, 8, STEADY)
+    case.poll_status(1)
+    case.open(2, 1, 21, 28)
+    case.ready([(HIGH, 1), (LOW, 1), (JUMP, 0)], on_emit=True)
+    case.emit(1)
+    case.fill(2, 9, STEADY, 0, 1200)
+    case.wait(60)
+    case.flush()
+    case.drain(0)
+    case.abort(2)
+    case.reopen_after_abort(2, 2, 38, 29)
+    case.fill(2, 10, STEADY, 0, IMAGE_BEATS - 8)
+    case.drain()
+    case.status(2)
+    case.emit(2, m.NOT_COMPLETE)
+    case.read(m.REG_ERROR_COUNT, at_most=32)
+    case.end_emission()
+    case.ready([(HIGH, 0)])
+    case.results(3)
+    case.fill(2, 10, STEADY, IMAGE_BEATS - 8, 8)
+    case.poll_status(2)
+    case.emit(2)
+    case.end_emission()
+    case.results(38)
     case.end()
 
 
@@ -933,6 +963,22 @@ def case_config(case):
     case.emit(1)
     case.end_emission()
     case.results(21)
+
+    # Map writes after the tables of dies 0 to 5, whose table addresses share
+    # the low bits of the map addresses, and page 2 written before the others
+    for die in range(6):
+        case.table(die, case.random_table())
+    for page in [2, 0, 1]:
+        case.region_map(page, case.random_map())
+    plan = [(0, 2, 5, 6, 5), (1, 0, 1, 7, 6), (2, 1, 3, 8, 7)]
+    for slot, page, die, codeword, image in plan:
+        case.open(slot, page, die, codeword)
+        case.fill(slot, image, STEADY)
+    for slot, page, die, codeword, image in plan:
+        case.poll_status(slot)
+        case.emit(slot)
+        case.end_emission()
+        case.results(die)
     case.end()
 
 
