@@ -117,9 +117,13 @@ Faults of the RTL alone are left to the run records.
        had no free cycle.
      - Each bank keeps the low half and writes the whole word with the
        high half, and holds a colliding write in a one-entry register.
-     - ``config`` run, both halves in both orders, and a write in the
-       start cycles of an emission of that die. Passes
-       (``rtl-bench-first``).
+     - ``config`` run, both halves in both orders, and writes
+       acknowledged next to the ``EMIT`` of that die. Passes
+       (``rtl-bench-first``). The writes reach the bank six cycles after
+       the start, and a proof on the top's RTL shows that no high-half
+       write reaches a bank within three cycles after a start, so the
+       one-entry register is never used from the top's ports
+       (``mutant-assumptions-first``).
    * - R10
      - minor
      - With the bank fed along its whole M5 straps and the top loaded at

@@ -134,10 +134,12 @@ top_bank_sources  := $(addprefix rtl/,clock_gate.v bank_emit_control.v llr_bank.
 
 # Tasks as job:task, the bank's first, since the top's emission proof
 # rests on it. Every bad task must fail with a trace.
-ASSUMPTION_PROOFS := top_bank:idle top_ports:m29 top_ports:m0 top_ports:m97 top_ports:m107
+ASSUMPTION_PROOFS := top_bank:idle top_ports:m29 top_ports:m0 top_ports:m97 top_ports:m107 \
+                     top_ports:table top_ports:table_apart
 ASSUMPTION_BAD    := top_bank:idle_short top_bank:idle_one_word top_bank:idle_unreset \
                      top_ports:m29_witness top_ports:m29_bad top_ports:m0_witness top_ports:m0_bad \
-                     top_ports:m97_bad top_ports:m107_witness top_ports:m107_bad
+                     top_ports:m97_bad top_ports:m107_witness top_ports:m107_bad \
+                     top_ports:table_witness top_ports:table_bad
 
 # $(call assumption_prepare,folder)
 define assumption_prepare

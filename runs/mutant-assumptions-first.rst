@@ -60,38 +60,116 @@ assumption that a reset cycle carries no beat and no clear is asserted in
 ``m0`` for every bank, and the emission miter's, no start in a reset
 cycle, in ``m107``.
 
-2 Results
+2 Table writes and starts
+=========================
+
+A high-half write of the LLR table that reaches a bank in the cycle of a
+start, or in the next cycle, when the bank makes its second table read,
+waits in the bank's pending flag and is written later. Mutants 15, 95 and
+91 of the bank change only that case, and the testbench never makes it.
+The tasks ``table`` and ``table_apart`` prove that the top's RTL never
+makes it either, for any behaviour of the top's ports.
+
+A high-half write is taken as the bank sees it at its port registers. It
+is the bank's qualified configuration write (``cfg_valid_q`` with the bank
+out of reset) with address bit 8 low and bit 0 high. A history register
+follows each bank's starts. The bank's start is masked by its reset, so
+the history matches the bank's own delay register from the first reset on.
+The claims are made for all eight banks from the first reset, with the
+setup of section 1. They differ only in the number of cycles after a start
+that must be free of high-half writes, as listed below.
+
+================= ============================================ ========
+Task              Cycles without a high-half write             Expected
+================= ============================================ ========
+``table``         the start's cycle and the next one           proof
+``table_apart``   the start's cycle and the next three         proof
+``table_bad``     the start's cycle and the next four          trace
+================= ============================================ ========
+
+The strengthening claims follow the requests of the register port. A
+configuration write and an emit both pass three registers after the phase
+that takes the request (the configuration stage or the sequencer's command
+stage, then the broadcast and the bank port), and two requests enter the
+phase machine at least four cycles apart. The claims state that at most
+one of these registers, or the cycle after a start, holds a request at a
+time, which phases of the port each of them allows, and that the port
+stays in its command phase while an open waits for its answer.
+
+The trace of ``table_bad`` gives the nearest meeting, a high-half write
+four cycles after a start. Its register port requests are listed below,
+with cycles counted from the rising edge that samples the emit request.
+
+===== =================================================================
+Cycle Register port and banks
+===== =================================================================
+0     ``reg_req`` sampled high with a write of ``EMIT`` (0x0012), slot 0
+1     command decoded, ``reg_req`` already low
+2     emit accepted
+3     ``reg_ack`` high, start in the command stage
+4     ``reg_req`` sampled high with a write of ``LLR_TABLE`` 0x1001,
+      start in the broadcast
+5     start at every bank, write request in its access phase
+7     ``reg_ack`` high, write in the configuration stage
+9     high-half write at every bank
+===== =================================================================
+
+The requester drops ``reg_req`` before the acknowledge of the emit and
+raises the next request in the acknowledge cycle. The CHARR-LLR Interface
+Specification, section 6.1, requires the request to be held until the
+acknowledge, lowered in the next cycle and kept low for one cycle. Such a
+requester moves the next request two cycles later, which gives the gap of
+6 cycles seen in the testbench. The slot in the trace is completed by the
+free ``slot_full`` outputs of the black-boxed banks, and ``rst_n`` falls in
+cycle 7, which reaches the banks only after cycle 9. The witness trace has
+the same shape.
+
+Since ``table`` is proved, mutants 15, 95 and 91 are not observable from
+the top's ports. The proof is about the top's RTL, with the bank's port
+registers and the top's register port, sequencer and broadcast in full. It
+says nothing about a bank alone, whose own ports can make the pending
+write. The count of at least five cycles between two acknowledges in the
+run record of the second mutant draw, section 3, holds only for a requester
+that keeps to the protocol. For any requester the proofs give at least
+four cycles from a start to a configuration write at a bank.
+
+3 Results
 =========
 
-Three proofs needed strengthening claims to be inductive, which are proved
+Five proofs needed strengthening claims to be inductive, which are proved
 with them: the clear of an open followed through the sequencer, the
 broadcast and every request, grant and beat (``m0``), both register files
-in step (``m29``), and the word count of an emission from the bank's
-stages through the gathers to the output buffer, whose entries hold
-consecutive word indices that end at the push count (``m107``). The table
-gives every task of the last runs of both targets, which ran side by side.
-``make mutant-assumptions`` took 2 min 22 s and ``make
-mutant-assumptions-bad`` 3 min 2 s.
+in step (``m29``), the word count of an emission from the bank's stages
+through the gathers to the output buffer, whose entries hold consecutive
+word indices that end at the push count (``m107``), and the register port's
+requests on their way to the banks (``table`` and ``table_apart``). The
+table gives every task of the last runs of both targets, which ran side by
+side. ``make mutant-assumptions`` took 2 min 47 s and ``make
+mutant-assumptions-bad`` 3 min 39 s.
 
-============================ ================================================ ======================= =======
-Task                         Claim                                            Result                  Seconds
-============================ ================================================ ======================= =======
-``top_bank:idle``            stages empty while the tracker is idle           proved, induction 8     2
-``top_ports:m29``            the sequencer's commands are a register file's   proved, induction 24    25
-``top_ports:m0``             no beat before the bank's first clear            proved, induction 24    42
-``top_ports:m97``            a beat only 4 or 5 cycles after ``in_ready``     proved, induction 24    33
-``top_ports:m107``           a start only while the bank's tracker is idle    proved, induction 24    40
-``top_bank:idle_short``      a tracker that closes one word early             trace, step 583         29
-``top_bank:idle_one_word``   a tracker that closes after the first word       trace, step 11          3
-``top_bank:idle_unreset``    the claim made before the bank's first reset     trace, step 0           2
-``top_ports:m29_witness``    no command reaches the sequencer                 trace, step 13          14
-``top_ports:m29_bad``        the register file copy without the answer        trace, step 21          15
-``top_ports:m0_witness``     no beat reaches a bank                           trace, step 43          38
-``top_ports:m0_bad``         banks judged from any reset of their port        trace, step 1           17
-``top_ports:m97_bad``        the ready taken one cycle short                  trace, step 43          35
-``top_ports:m107_witness``   no start reaches a bank                          trace, step 45          20
-``top_ports:m107_bad``       banks judged from any reset of their port        trace, step 3           9
-============================ ================================================ ======================= =======
+=========================== ============================================== ==================== =======
+Task                        Claim                                          Result               Seconds
+=========================== ============================================== ==================== =======
+``top_bank:idle``           stages empty while the tracker is idle         proved, induction 8  3
+``top_ports:m29``           the sequencer's commands are a register file's proved, induction 24 24
+``top_ports:m0``            no beat before the bank's first clear          proved, induction 24 42
+``top_ports:m97``           a beat only 4 or 5 cycles after ``in_ready``   proved, induction 24 33
+``top_ports:m107``          a start only while the bank's tracker is idle  proved, induction 24 37
+``top_ports:table``         no high-half write in a start's cycle or next  proved, induction 24 14
+``top_ports:table_apart``   none in a start's cycle or the next three      proved, induction 24 14
+``top_bank:idle_short``     a tracker that closes one word early           trace, step 583      28
+``top_bank:idle_one_word``  a tracker that closes after the first word     trace, step 11       2
+``top_bank:idle_unreset``   the claim made before the bank's first reset   trace, step 0        2
+``top_ports:m29_witness``   no command reaches the sequencer               trace, step 13       14
+``top_ports:m29_bad``       the register file copy without the answer      trace, step 21       15
+``top_ports:m0_witness``    no beat reaches a bank                         trace, step 43       36
+``top_ports:m0_bad``        banks judged from any reset of their port      trace, step 1        17
+``top_ports:m97_bad``       the ready taken one cycle short                trace, step 43       35
+``top_ports:m107_witness``  no start reaches a bank                        trace, step 45       18
+``top_ports:m107_bad``      banks judged from any reset of their port      trace, step 3        9
+``top_ports:table_witness`` no high-half write after a start               trace, step 53       20
+``top_ports:table_bad``     none in a start's cycle or the next four       trace, step 53       23
+=========================== ============================================== ==================== =======
 
 Every step is half a cycle. Lines of the logs read as follows.
 
@@ -107,7 +185,7 @@ whole emission. The two other failing tasks of the bank are found by PDR.
 In an earlier run of the same target ``m29`` and ``m97`` were decided by
 PDR (8 s and 18 s). They are now made by induction, as the others are.
 
-3 Failures on the way
+4 Failures on the way
 =====================
 
 The first run of ``m97`` passed for the wrong reason, and the first run of
@@ -138,7 +216,13 @@ after it. In that of ``m107_bad`` the command stage and the broadcast both
 hold a start, and the banks take the two in consecutive cycles. Both are
 matters of the power-up state before the first reset, not of the design.
 
-4 Not proved
+The first induction run of ``table`` failed on a state in which an open
+waited for its answer while the port had already taken the next command,
+so the open's answer released the port one cycle after that command. The
+claim that the port stays in its command phase while an open waits was
+added, after which ``table`` and ``table_apart`` were proved.
+
+5 Not proved
 ============
 
 The following are not covered by these proofs.
@@ -154,6 +238,9 @@ The following are not covered by these proofs.
 * ``m29`` compares the command type and data only in cycles with
   ``command_valid``. That the sequencer loads them in no other cycle was
   read in ``slot_sequencer.v``, not proved.
+* The gap of 6 cycles from a start to a configuration write at a bank with
+  a requester that keeps to the register port protocol was reasoned from
+  the trace of ``table_bad``, not proved.
 * In the bank proofs the bank's inputs change at the falling edge, while in
   the top they come from registers at the rising edge. Both are sampled
   only at rising edges, so the two are the same. This was reasoned, not

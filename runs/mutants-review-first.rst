@@ -66,15 +66,17 @@ of 20 for the bank and 29 of 30 and 20 of 20 for the top.
 ================
 
 Mutants 15, 95 and 91 change only a table high-half write that reaches a
-bank in the cycle of a start or of the second table read. The start and a
-configuration write both pass two registers from the cycle of their
-acknowledge to the bank (broadcast and bank port), and the register port
-gives at least five cycles between two acknowledges, so the two never meet
-at a bank. A temporary monitor on the RTL found no such meeting in the 12
-runs, and the nearest configuration write was 6 cycles from a start. The
-pending write is reachable only with the bank's own ports driven directly,
-which the sign-off bench does not do. Note that mutant 91 loses the write
-only in the second read cycle, and a start alone leaves the table unchanged.
+bank in the cycle of a start or of the second table read. The top's RTL
+never makes that meeting, for any behaviour of its ports: the tasks
+``table`` and ``table_apart`` of ``make mutant-assumptions`` prove that no
+high-half write reaches a bank in a start's cycle or the three cycles after
+it, and ``table_bad`` finds a write four cycles after a start
+(``mutant-assumptions-first.rst``, section 2). With a requester that keeps
+to the register port's protocol the nearest is six cycles, reasoned from
+that trace and not proved, and the testbench reaches it. The three mutants are therefore unobservable from the
+top's ports, and only a bench that drives a bank's own ports could catch
+them. Note that mutant 91 loses the write only in the second read cycle,
+and a start alone leaves the table unchanged.
 
 Mutant 6 clocks entry 3 of the write buffer at the falling edge, with the
 same beat it would take at the next rising edge. The entry differs only if

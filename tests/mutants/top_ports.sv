@@ -107,6 +107,8 @@ module top_ports (
   wire [BANKS-1:0] bank_hold;
   wire [BANKS-1:0] bank_ready;
   wire [BANKS-1:0] bank_llr_valid;
+  wire [BANKS-1:0] bank_config_write;
+  wire [9*BANKS-1:0] bank_config_address;
 
   // Reset synchronizers
   wire             sync_first;
@@ -141,6 +143,8 @@ module top_ports (
   wire             stage_op;
   wire             broadcast_valid;
   wire             broadcast_op;
+  wire             config_stage_valid;
+  wire             config_valid;
 
   // Channel heads and crossbar
   wire [63:0]      head_request;
@@ -546,11 +550,115 @@ module top_ports (
 `endif
 
   // --------------------------------------------------------------------------
+  // Table writes and starts
+  // --------------------------------------------------------------------------
+
+  // A high-half table write is the bank's qualified configuration write
+  // with address bit 8 low and bit 0 high, from its own port registers. The
+  // claim is that none comes in the cycle of a start or in the
+  // TABLE_WINDOW cycles after it. The bank's second table read is the start
+  // of the cycle before, so a window of 1 covers both of the bank's start
+  // reads.
+`ifdef TABLE_WINDOW
+  wire [BANKS-1:0] table_high;
+  wire [BANKS-1:0] previous_start;
+  reg  [BANKS-1:0] started = {BANKS{1'b0}};
+
+  always @(posedge clk) begin
+    started <= started | ({BANKS{armed}} & bank_start);
+  end
+
+  generate
+    for (bank = 0; bank < BANKS; bank = bank + 1) begin : g_table
+      wire [8:0] address;
+
+      // Start history, newest first. The bank's start is masked by its
+      // reset, so a history without reset matches the bank's own delay
+      // registers from its first reset on.
+      reg [`TABLE_WINDOW-1:0] start_history = {`TABLE_WINDOW{1'b0}};
+
+      always @(posedge clk) begin
+        start_history <= {start_history, bank_start[bank]};
+      end
+
+      assign address              = bank_config_address[9*bank +: 9];
+      assign table_high[bank]     = bank_config_write[bank] && !address[8] && address[0];
+      assign previous_start[bank] = start_history[0];
+
+      always @($global_clock) begin
+        if (armed && table_high[bank]) begin
+          assert (!bank_start[bank] && start_history == {`TABLE_WINDOW{1'b0}});
+        end
+      end
+    end
+  endgenerate
+
+  // STRENGTHEN follows the register port's requests to the banks. A write
+  // and a start take the same number of registers from the request phase
+  // to a bank (the configuration stage or the sequencer's command stage,
+  // then the broadcast, then the bank port), and a request enters the
+  // phase machine no earlier than four cycles after the one before. So no
+  // two of them are in those registers together, and a new request finds
+  // at most the bank port stage or the cycle after a start still busy.
+`ifdef STRENGTHEN
+  wire        write_staged;
+  wire        start_staged;
+  wire        start_broadcast;
+  wire [6:0]  in_flight;
+
+  assign write_staged    = config_stage_valid;
+  assign start_staged    = stage_valid && !stage_op;
+  assign start_broadcast = broadcast_valid && !broadcast_op;
+  assign in_flight       = {write_staged, config_valid, bank_config_write[0],
+                            start_staged, start_broadcast, bank_start[0], previous_start[0]};
+
+  always @($global_clock) begin
+    if (quiet) begin
+      // All banks take the same broadcast
+      assert (bank_config_write == {BANKS{bank_config_write[0]}});
+      assert (bank_start == {BANKS{bank_start[0]}});
+      assert (previous_start == {BANKS{previous_start[0]}});
+
+      // Request phases
+      assert (port_phase <= 3'd4);
+      if (sequencer_command_valid) begin
+        assert (port_phase == 3'd3 && !command_taken);
+      end
+      if (command_taken) begin
+        assert (port_phase == 3'd3);
+      end
+
+      // The port waits in the command phase for an open's answer
+      if (opening) begin
+        assert (port_phase == 3'd3 && !sequencer_command_valid && !command_taken);
+      end
+
+      // One request in the stages at a time
+      assert ((in_flight & (in_flight - 7'd1)) == 7'd0);
+      if (write_staged || start_staged) begin
+        assert (port_phase == 3'd4);
+      end
+      if (config_valid || start_broadcast) begin
+        assert (port_phase == 3'd4 || port_phase == 3'd0);
+      end
+      if (port_phase == 3'd1 || sequencer_command_valid) begin
+        assert (!write_staged && !config_valid && !start_staged && !start_broadcast);
+      end
+      if (port_phase == 3'd2 || command_taken) begin
+        assert (in_flight[6:1] == 6'd0);
+      end
+    end
+  end
+`endif
+`endif
+
+  // --------------------------------------------------------------------------
   // Witness
   // --------------------------------------------------------------------------
 
   // WITNESS claims that nothing of the proof's kind ever reaches a bank or
-  // the sequencer. It must fail, which shows that the claims above are
+  // the sequencer, and for the table writes that none follows a start at
+  // the same bank. It must fail, which shows that the claims above are
   // judged on traces that have them.
 `ifdef WITNESS
   always @($global_clock) begin
@@ -563,6 +671,9 @@ module top_ports (
 `endif
 `ifdef IDLE_START
       assert (bank_start == {BANKS{1'b0}});
+`endif
+`ifdef TABLE_WINDOW
+      assert ((table_high & started) == {BANKS{1'b0}});
 `endif
     end
   end

@@ -50,6 +50,24 @@ connect -nounset -set bank_clear[7] \u_top.u_bank7.clear
 connect -nounset -set bank_start[7] \u_top.u_bank7.start
 connect -nounset -set bank_hold[7] \u_top.u_bank7.hold_q
 
+# Configuration writes as each bank takes them
+connect -nounset -set bank_config_write[0] \u_top.u_bank0.cfg_write
+connect -nounset -set bank_config_address[8:0] \u_top.u_bank0.cfg_addr_q
+connect -nounset -set bank_config_write[1] \u_top.u_bank1.cfg_write
+connect -nounset -set bank_config_address[17:9] \u_top.u_bank1.cfg_addr_q
+connect -nounset -set bank_config_write[2] \u_top.u_bank2.cfg_write
+connect -nounset -set bank_config_address[26:18] \u_top.u_bank2.cfg_addr_q
+connect -nounset -set bank_config_write[3] \u_top.u_bank3.cfg_write
+connect -nounset -set bank_config_address[35:27] \u_top.u_bank3.cfg_addr_q
+connect -nounset -set bank_config_write[4] \u_top.u_bank4.cfg_write
+connect -nounset -set bank_config_address[44:36] \u_top.u_bank4.cfg_addr_q
+connect -nounset -set bank_config_write[5] \u_top.u_bank5.cfg_write
+connect -nounset -set bank_config_address[53:45] \u_top.u_bank5.cfg_addr_q
+connect -nounset -set bank_config_write[6] \u_top.u_bank6.cfg_write
+connect -nounset -set bank_config_address[62:54] \u_top.u_bank6.cfg_addr_q
+connect -nounset -set bank_config_write[7] \u_top.u_bank7.cfg_write
+connect -nounset -set bank_config_address[71:63] \u_top.u_bank7.cfg_addr_q
+
 # Reset synchronizers
 connect -nounset -set sync_first \u_top.u_reset_sync.first_stage
 connect -nounset -set port_first[0] \u_top.u_west_reset.first_stage
@@ -96,6 +114,8 @@ connect -nounset -set stage_valid \u_top.stage_valid
 connect -nounset -set stage_op \u_top.stage_op
 connect -nounset -set broadcast_valid \u_top.cmd_valid
 connect -nounset -set broadcast_op \u_top.cmd_op
+connect -nounset -set config_stage_valid \u_top.cfg_stage_valid
+connect -nounset -set config_valid \u_top.cfg_valid
 
 # Channel heads and crossbar
 connect -nounset -set head_request \u_top.head_request
