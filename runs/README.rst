@@ -107,4 +107,5 @@ The runs from ``top-route-17`` and ``bank-route-9`` on are recorded in
 those of the timing checks alone, and the whole sign-off of both final
 layouts is the release run (``release-1.0.rst``).
 ``mutant-assumptions-first.rst`` records the proofs of the bank port
-assumptions at the top on the RTL.
+assumptions at the top on the RTL, and ``mutants-review-first.rst`` a
+second mutant draw and the testbench sections that answer it.

@@ -130,3 +130,23 @@ The pending rows of ``signoff/pending`` keep the counts of the default
 draw, which ``make drc-classes`` compares. The top's default draw also
 has 11 GATE.S.1 markers, a rule of the deck baseline, and the second draw
 has none.
+
+6 Release bars with the extended testbench
+==========================================
+
+After the release the ``config`` and ``commands`` runs of the testbench
+were extended to answer a second mutant draw
+(``mutants-review-first.rst``). Sign-off's bench, coverage, gate-level and
+mutant checks read the testbench, so ``signoff run --release`` ran again on
+both levels at commit 82b355b, on the same layouts and in the default
+report folders, the bank first::
+
+  SIGNOFF PASS llr_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS charr_llr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The default mutant draw is unchanged at both levels (bank 29 of 30 and 18
+of 20, top 29 of 30 and 20 of 20), and every recorded figure compared. The
+top's run took 1 h 10 min at 7 cores beside a CI run. ``make signoff`` was
+not repeated from a clean clone with the extended testbench. CI
+(``.ci/run``) on a fresh clone of 82b355b with HOME unset passed all 10
+steps.
