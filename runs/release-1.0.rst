@@ -148,7 +148,10 @@ The default mutant draw is unchanged at both levels (bank 29 of 30 and 18
 of 20, top 29 of 30 and 20 of 20), and every recorded figure compared. The
 top's run took 1 h 10 min at 7 cores beside a CI run. ``make signoff`` was
 not repeated from a clean clone with the extended testbench. Of its own
-checks only ``make latency-routed`` reads that testbench, and it passed
-again on the routed netlists (8 cycles in every bank and all 11 runs). CI
+checks the idle power run and ``make latency-routed`` read that
+testbench. The idle power run takes only the ``idle`` and ``workload``
+runs, whose vectors did not change, and was not repeated.
+``make latency-routed`` passed again on the routed netlists (8 cycles in
+every bank and all 11 runs). CI
 (``.ci/run``) on a fresh clone of 82b355b with HOME unset passed all 10
 steps.
