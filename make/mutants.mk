@@ -118,8 +118,9 @@ ASSUMPTION_WORK ?= $(BUILD)/mutant_assumptions
 
 # The top's job reads the top's RTL with the bank's submodules as black
 # boxes, whose outputs are free. The bank's job proves the one fact about a
-# bank that the top's emission proof takes for granted.
-ASSUMPTION_JOBS   := top_ports top_bank
+# bank that the top's emission proof takes for granted. The clear job runs
+# the bank's write buffer against mutant 103 across clears of a slot.
+ASSUMPTION_JOBS   := top_ports top_bank top_clear
 top_ports_sources := $(addprefix rtl/,clock_gate.v reset_sync.v port_reset_sync.v channel_skid.v \
                        crossbar_arbiter.v crossbar_gap.v reg_file.v slot_sequencer.v command_broadcast.v \
                        llr_gather.v llr_out_buffer.v hist_reduce.v valley_finder.v proposal_table.v \
@@ -131,20 +132,33 @@ top_bank_sources  := $(addprefix rtl/,clock_gate.v bank_emit_control.v llr_bank.
                        bank_config.v bank_lane.v bank_histogram.v sram_256x64.v) \
                      $(addprefix $(MUTANT_TESTS)/,cell_models.v top_emission_tracker.sv top_bank_idle.sv \
                        top_bank_probes.ys top_bank.sby)
+top_clear_sources := $(addprefix rtl/,clock_gate.v bank_ingress.v) \
+                     $(addprefix $(MUTANT_TESTS)/,cell_models.v top_clear_miter.sv top_clear_probes.ys \
+                       top_clear.sby)
+
+# Mutant 103 of the second draw, the clear no longer dropping the buffer
+# entries of its slot
+clear_mutant_edit := -e 's/^module bank_ingress (/module bank_ingress_mutant (/' \
+                     -e "s/end else if (clear & (entry_slot\[2\*entry +: 2\] == clear_slot)) begin/end else if (1'b0) begin/"
 
 # Tasks as job:task, the bank's first, since the top's emission proof
 # rests on it. Every bad task must fail with a trace.
 ASSUMPTION_PROOFS := top_bank:idle top_ports:m29 top_ports:m0 top_ports:m97 top_ports:m107 \
-                     top_ports:table top_ports:table_apart
+                     top_ports:table top_ports:table_apart top_clear:kept_gone
 ASSUMPTION_BAD    := top_bank:idle_short top_bank:idle_one_word top_bank:idle_unreset \
                      top_ports:m29_witness top_ports:m29_bad top_ports:m0_witness top_ports:m0_bad \
                      top_ports:m97_bad top_ports:m107_witness top_ports:m107_bad \
-                     top_ports:table_witness top_ports:table_bad
+                     top_ports:table_witness top_ports:table_bad \
+                     top_clear:kept_witness top_clear:kept_bad top_clear:ready_bad \
+                     top_ports:clear_gap_witness top_ports:clear_gap_bad
 
 # $(call assumption_prepare,folder)
 define assumption_prepare
 	rm -rf $(1) && mkdir -p $(1)
 	$(foreach job,$(ASSUMPTION_JOBS),mkdir -p $(1)/$(job) && cp $($(job)_sources) $(1)/$(job)/;)
+	sed $(clear_mutant_edit) rtl/bank_ingress.v > $(1)/top_clear/bank_ingress_mutant.v
+	test $$(diff rtl/bank_ingress.v $(1)/top_clear/bank_ingress_mutant.v | grep -c '^>') -eq 2 \
+	  || { echo "FAIL  mutant 103: the edit did not apply to exactly one line"; exit 1; }
 endef
 
 mutant-assumptions:

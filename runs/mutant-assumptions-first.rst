@@ -133,7 +133,80 @@ run record of the second mutant draw, section 3, holds only for a requester
 that keeps to the protocol. For any requester the proofs give at least
 four cycles from a start to a configuration write at a bank.
 
-3 Results
+3 Clears and the write buffer
+=============================
+
+Mutant 103 of the second draw keeps the write buffer entries of a slot
+through a clear of that slot in bank 6, where the RTL drops them. A kept
+entry is written to its plane memory and counted in its slot's word count.
+This is harmless if the entry leaves the buffer before the next clear of
+the slot, because that clear resets the count, and the refill writes every
+address of the slot again later through the same buffer. The CHARR-LLR
+Interface Specification, section 3.2, requires every beat of a slot to
+arrive exactly once. An entry still held at the next clear would be
+counted in the new fill, so ``slot_full`` would rise one beat early.
+
+The bank's job (``top_clear.sby``) reads ``bank_ingress`` and its mutant
+side by side, with the inputs of section 1. The mutant's own ready lets
+the beats through four cycles later, since bank 6 is a south bank, and
+reads come apart. Two clears of one slot come at least ``CLEAR_GAP``
+cycles apart, except a clear in a cycle marked by the free input
+``reset_coming``, which must be followed by the reset within three cycles.
+A register follows every entry that the mutant kept through a clear. The
+top's claim (``CLEAR_GAP`` in ``top_ports.sv``) is made for every bank from
+its first reset. Two clears of one slot must be ``CLEAR_GAP`` cycles apart
+unless an ``rst_n`` sample is in the first three stages of the reset
+history at the second, and such a sample must put the bank in reset within
+three cycles.
+
+The tasks are listed below with their results in the runs of section 4.
+
+=============================== ========================================= =====================
+Task                            Claim                                     Result
+=============================== ========================================= =====================
+``top_clear:kept_gone``         no kept entry held at the next clear of   proved, PDR
+                                its slot, clears 14 cycles apart
+``top_clear:kept_bad``          the same, clears 8 cycles apart           trace, step 44
+``top_clear:kept_witness``      no entry is ever kept                     trace, step 15
+``top_clear:ready_bad``         the mutant's ready equal to the RTL's     trace, step 19
+``top_ports:clear_gap_bad``     clears of one slot 11 cycles apart        trace, step 73
+``top_ports:clear_gap_witness`` no slot cleared twice at a bank           trace, step 53
+=============================== ========================================= =====================
+
+The trace of ``clear_gap_bad`` aborts slot 1 and opens it again. The
+abort's clear reaches every bank, the slot becomes FREE seven cycles later,
+and ``SLOT_OPEN`` of slot 1 is taken at once. Its clear reaches the banks
+10 cycles after the abort's. The 14 cycles seen in the testbench (run
+record of the second mutant draw, section 3) come from its requester.
+
+``kept_gone`` took 593 s in a later run of ``make mutant-assumptions``,
+close to the time-out of 900 s, so on a slower machine it can end
+undecided, and the target then fails. The chain is therefore not closed. The top allows 10 cycles, and the
+bank's proof needs 14. Runs outside the targets, on copies of the same
+files, gave the results below for the claims with 10 cycles. None of them
+is a proof, and the two proof tasks are not kept.
+
+========================================== ===============================================
+Run                                        Result
+========================================== ===============================================
+bank claim, PDR                            undecided after the time-out of 900 s
+bank claim, bounded model checking         no trace to step 57 (bmc3) or 56 (yices), then stopped
+top claim, PDR                             undecided after the time-out of 900 s
+top claim, bounded model checking          no trace to step 100
+========================================== ===============================================
+
+The top's bounded run used an earlier form of the claim, which exempted
+only clears with the whole reset history empty. Its first trace had a
+clear that the falling ``rst_n`` brought 10 cycles after the one before,
+with the bank reset shortly after, which led to the exemption above.
+
+The trace of ``ready_bad`` shows a second effect of the mutant. A kept
+entry that reaches the head in a read cycle waits there for the next cycle,
+where the RTL drops it at once. The mutant's buffer then holds one entry
+more for a while, and its ``in_ready`` can differ from the RTL's. Its
+effect on the crossbar and on ``chN_ready`` was not examined.
+
+4 Results
 =========
 
 Five proofs needed strengthening claims to be inductive, which are proved
@@ -143,8 +216,8 @@ in step (``m29``), the word count of an emission from the bank's stages
 through the gathers to the output buffer, whose entries hold consecutive
 word indices that end at the push count (``m107``), and the register port's
 requests on their way to the banks (``table`` and ``table_apart``). The
-table gives every task of the last runs of both targets, which ran side by
-side. ``make mutant-assumptions`` took 2 min 47 s and ``make
+first table gives every task of the runs of both targets before the tasks
+of section 3 were added, which ran side by side. ``make mutant-assumptions`` took 2 min 47 s and ``make
 mutant-assumptions-bad`` 3 min 39 s.
 
 =========================== ============================================== ==================== =======
@@ -171,6 +244,22 @@ Task                        Claim                                          Resul
 ``top_ports:table_bad``     none in a start's cycle or the next four       trace, step 53       23
 =========================== ============================================== ==================== =======
 
+The tasks of section 3 were added later. Both targets then ran again side
+by side, and every earlier task passed once more. ``make
+mutant-assumptions`` took 12 min 35 s and ``make mutant-assumptions-bad``
+6 min 55 s. ``kept_gone`` used 586 of the 900 s that every task is given. The new tasks took the times below.
+
+=============================== =================== =======
+Task                            Result              Seconds
+=============================== =================== =======
+``top_clear:kept_gone``         proved, PDR         586
+``top_clear:kept_witness``      trace, step 15      2
+``top_clear:kept_bad``          trace, step 44      51
+``top_clear:ready_bad``         trace, step 19      4
+``top_ports:clear_gap_witness`` trace, step 53      39
+``top_ports:clear_gap_bad``     trace, step 73      85
+=============================== =================== =======
+
 Every step is half a cycle. Lines of the logs read as follows.
 
 .. code-block:: text
@@ -185,7 +274,7 @@ whole emission. The two other failing tasks of the bank are found by PDR.
 In an earlier run of the same target ``m29`` and ``m97`` were decided by
 PDR (8 s and 18 s). They are now made by induction, as the others are.
 
-4 Failures on the way
+5 Failures on the way
 =====================
 
 The first run of ``m97`` passed for the wrong reason, and the first run of
@@ -222,12 +311,18 @@ so the open's answer released the port one cycle after that command. The
 claim that the port stays in its command phase while an open waits was
 added, after which ``table`` and ``table_apart`` were proved.
 
-5 Not proved
+6 Not proved
 ============
 
 The following are not covered by these proofs.
 
 * Scan shift. ``scan_en`` is held low.
+* The clears of section 3 for gaps of 10 to 13 cycles, and so mutant 103
+  at the top. The bank's claim with 10 cycles is not proved, and the top's
+  claim of 10 cycles is not proved either. Only its failing case with 11
+  cycles was run.
+* The effect of the mutant's late ``in_ready`` on the crossbar and the
+  channel ports.
 * The power-up state before the first reset from ``rst_n``, and the
   metastability of ``rst_n``, which the proofs take as sampled at the
   rising edge.

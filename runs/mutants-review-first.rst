@@ -90,15 +90,21 @@ table's seven address bits, so the lane reads the same entry as before. A
 four-state simulator returns an unknown value there instead.
 
 Mutant 103 leaves the beats of an aborted slot in the write buffer of bank
-6. The clear reaches the bank behind every granted beat. In the new
-``commands`` section, and in a trial that aborts while the beats still
-stream, the monitor found at most one beat of the slot in the buffers of
-banks 0 and 6 at the abort's clear, and none at the clear of the reopen 14
-cycles later. A beat that the mutant
-keeps is written and counted before the reopen's clear resets the count,
-and its word is overwritten by the new beat of the same address, which
-comes later through the same buffer. No sequence at the ports was found
-that shows it.
+6, where they are written and counted after the clear. This does no harm
+if every such beat leaves the buffer before the next clear of its slot.
+The run record on bank port assumptions proved at the top, section 3,
+proves for the bank with SBY that it does when two clears of one slot come
+at least 14 cycles apart, and shows that the top lets them come 10 cycles
+apart, an abort followed by the reopen's clear. The monitor had seen 14
+cycles in the bench. For 10 to 13 cycles neither a proof nor a trace was
+found, so the mutant is still open. By reasoning, not run, a trace would
+need a beat of the aborted slot behind several others in the buffer of
+bank 6, reads of an emission in every other cycle, and the reopen taken in
+the first cycle in which the slot is FREE. The kept beat would then be
+counted in the new fill and raise ``slot_full`` one beat early. The
+mutant also holds a kept beat at the head for a cycle when it meets a
+read, so its ``in_ready`` can differ from the RTL's (a trace at the bank,
+not followed to the top's ports).
 
 4 Checks
 ========

@@ -109,6 +109,7 @@ module top_ports (
   wire [BANKS-1:0] bank_llr_valid;
   wire [BANKS-1:0] bank_config_write;
   wire [9*BANKS-1:0] bank_config_address;
+  wire [2*BANKS-1:0] bank_clear_slot;
 
   // Reset synchronizers
   wire             sync_first;
@@ -650,6 +651,70 @@ module top_ports (
     end
   end
 `endif
+`endif
+
+  // --------------------------------------------------------------------------
+  // Clears of one slot apart
+  // --------------------------------------------------------------------------
+
+  // Every two clears of one slot at a bank are CLEAR_GAP cycles apart or
+  // more. A reset empties the bank's write buffer, so the count starts
+  // again after it, as in the bank's own proof (top_clear.sby). A clear
+  // made while an rst_n sample is on its way is exempt. The reset then
+  // reaches the bank within three cycles, which is claimed too, and drops
+  // whatever the clear left in the buffer.
+`ifdef CLEAR_GAP
+  wire reset_coming;
+
+  assign reset_coming = |reset_taken[2:0];
+
+  generate
+    for (bank = 0; bank < BANKS; bank = bank + 1) begin : g_clear_gap
+      reg [5:0] since_clear [0:3];
+      reg [1:0] reset_due = 2'd0;
+      integer   slot;
+
+      always @(posedge clk) begin
+        for (slot = 0; slot < 4; slot = slot + 1) begin
+          if (bank_reset[bank]) begin
+            since_clear[slot] <= 6'd63;
+          end else if (bank_clear[bank] && bank_clear_slot[2*bank +: 2] == slot[1:0]) begin
+            since_clear[slot] <= 6'd1;
+          end else if (since_clear[slot] != 6'd63) begin
+            since_clear[slot] <= since_clear[slot] + 6'd1;
+          end
+        end
+      end
+
+      always @(posedge clk) begin
+        if (bank_reset[bank]) begin
+          reset_due <= 2'd0;
+        end else if (reset_due != 2'd0) begin
+          reset_due <= reset_due - 2'd1;
+        end else if (armed && reset_coming) begin
+          reset_due <= 2'd3;
+        end
+      end
+
+      always @($global_clock) begin
+        if (armed && !reset_coming && !bank_reset[bank] && bank_clear[bank]) begin
+          assert (since_clear[bank_clear_slot[2*bank +: 2]] >= `CLEAR_GAP);
+        end
+        if (reset_due == 2'd1) begin
+          assert (bank_reset[bank]);
+        end
+      end
+
+      // WITNESS claims that no slot is cleared twice at a bank
+`ifdef WITNESS
+      always @($global_clock) begin
+        if (armed && !bank_reset[bank] && bank_clear[bank]) begin
+          assert (since_clear[bank_clear_slot[2*bank +: 2]] == 6'd63);
+        end
+      end
+`endif
+    end
+  endgenerate
 `endif
 
   // --------------------------------------------------------------------------

@@ -68,6 +68,16 @@ connect -nounset -set bank_config_address[62:54] \u_top.u_bank6.cfg_addr_q
 connect -nounset -set bank_config_write[7] \u_top.u_bank7.cfg_write
 connect -nounset -set bank_config_address[71:63] \u_top.u_bank7.cfg_addr_q
 
+# Clear slot at each bank
+connect -nounset -set bank_clear_slot[1:0] \u_top.u_bank0.cmd_slot_q
+connect -nounset -set bank_clear_slot[3:2] \u_top.u_bank1.cmd_slot_q
+connect -nounset -set bank_clear_slot[5:4] \u_top.u_bank2.cmd_slot_q
+connect -nounset -set bank_clear_slot[7:6] \u_top.u_bank3.cmd_slot_q
+connect -nounset -set bank_clear_slot[9:8] \u_top.u_bank4.cmd_slot_q
+connect -nounset -set bank_clear_slot[11:10] \u_top.u_bank5.cmd_slot_q
+connect -nounset -set bank_clear_slot[13:12] \u_top.u_bank6.cmd_slot_q
+connect -nounset -set bank_clear_slot[15:14] \u_top.u_bank7.cmd_slot_q
+
 # Reset synchronizers
 connect -nounset -set sync_first \u_top.u_reset_sync.first_stage
 connect -nounset -set port_first[0] \u_top.u_west_reset.first_stage
