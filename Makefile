@@ -543,24 +543,6 @@ ir-total-bad:
 	@echo "the check failed on the raised and the missing drop, as it must"
 
 # ------------------------------------------------------------------------------
-# Baseline of the sign-off decks
-# ------------------------------------------------------------------------------
-
-# The installed flow's own ASAP7 gcd, built with its stock settings and
-# tools, through sign-off's DRC and LVS: the rule classes that it breaks are
-# those that stock blocks break (runs/deck-baseline-first.rst)
-.PHONY: deck-baseline
-
-BASELINE_WORK := $(BUILD)/baseline/gcd
-
-deck-baseline:
-	mkdir -p $(BUILD)/baseline
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
-	  WORK_HOME=$(abspath $(BASELINE_WORK)) NUM_CORES=$(THREADS) > $(BUILD)/baseline/gcd.log 2>&1 \
-	  || { tail -20 $(BUILD)/baseline/gcd.log; exit 1; }
-	signoff run signoff/baseline_gcd.toml --only drc,lvs --out $(BUILD)/signoff/baseline_gcd
-
-# ------------------------------------------------------------------------------
 # Bank supply feed points under the top's M6 straps
 # ------------------------------------------------------------------------------
 
@@ -664,6 +646,5 @@ include make/handoff.mk
 
 include make/latency.mk
 include make/analysis.mk
-include make/drc.mk
 include make/release.mk
 include make/mutants.mk

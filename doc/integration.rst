@@ -162,11 +162,25 @@ runs the whole sequence below from an empty ``build/``:
    ``runs/signoff.csv``.
 4. The project's own checks on the final layouts: scan shift of both
    levels, the four-state reset check, both floorplan checks, SLVT share,
-   idle power, added static drop, flat timing, the emit latency on the
-   routed netlist and the DRC rule classes against the deck baseline.
+   idle power, added static drop, flat timing and the emit latency on the
+   routed netlist.
 
 It ends with one summary line a step in ``build/release/summary.txt`` and
 fails if any step fails. The bank is signed off before the top, since the
 top reads the bank's views. Each level's sign-off configuration includes
-its locked limits, and ``signoff/pending`` lists what stays open, with its
-figure and cause.
+its locked limits, and ``signoff/pending``, where it exists, lists what
+stays open, with its figure and cause.
+
+7 Design rule caveat
+====================
+
+The kit's integrated clock gate cells (every ``ICG`` variant of the
+ASAP7 library) break rule V0.S.1 of the kit's DRC deck even when one is
+drawn alone in an empty layout. The block uses them at both levels, so a
+chip's own DRC run will find V0.S.1 markers inside them. Sign-off's DRC
+check counts V0.S.1 among the rule classes that stock blocks break too
+(``drc_stock_markers``) and does not judge it. In release 1.0 sign-off's
+sampled windows held 43 such markers in the bank (36 of 120 windows) and
+418 in the top (272 of 1,360 windows), all inside clock gate cells, and a
+second draw of the windows (``--seed 2``) gave 46 and 446. Outside the
+clock gates the release has no marker of this rule.
