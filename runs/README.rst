@@ -17,56 +17,61 @@ routing, and from routing on it is the count of the router's violations.
 The overflow is that of global placement up to placement and that of global
 routing after it.
 
-=============== ======== ============ ========= =========== ======== ======== ===== ===========
-Run             Level    Stage        WNS (ps)  TNS (ps)    Hold     Overflow DRC   Area (um2)
-=============== ======== ============ ========= =========== ======== ======== ===== ===========
-bank-place-1    llr_bank placement    +70.3     0           +19.1    0.100    n/a   1,943.3
-top-place-1     top      placement    -382.3    -3,977.9    +19.2    0.099    n/a   5,815.4
-top-place-2     top      placement    -654.2    -11,305.0   +20.1    0.100    n/a   5,856.6
-top-place-3     top      placement    -427.6    -12,456.1   +21.1    0.096    n/a   5,980.7
-top-place-4     top      placement    -461.9    -11,755.5   +21.1    0.094    n/a   5,979.6
-bank-route-1    llr_bank detailed     n/a       n/a         n/a      6        4     n/a
-                         route
-bank-route-2    llr_bank detailed     n/a       n/a         n/a      4        0     n/a
-                         route
-bank-route-8    llr_bank placement    +67.2     0           +16.1    0.099    n/a   1,946.1
-bank-route-8    llr_bank clock tree   +46.1     0           +15.0    n/a      n/a   2,102.1
-bank-route-8    llr_bank global route +28.4     0           +15.0    0        n/a   2,118.6
-bank-route-8    llr_bank ECO          +44.8     0           +13.2    n/a      0     2,118.6
-bank-route-8    llr_bank sign-off     +53.3     0           +12.3    n/a      0     2,118.6
-top-place-5     top      placement    +37.5     0           +36.1    0.096    n/a   5,891.4
-top-route-4     top      clock tree   -9.2      -20.0       +15.0    n/a      n/a   6,816.5
-top-route-7     top      global route -408.2    -56,594.7   -12.0    35       n/a   6,816.5
-top-route-7     top      detailed     n/a       n/a         n/a      n/a      0     6,816.5
-                         route
-top-route-7     top      ECO          -208.6    -21,373.3   +0.2     n/a      0     7,005.3
-top-route-7     top      sign-off     -193.4    -18,570     +5.1     n/a      0     7,005.3
-top-place-6     top      placement    +50.2     0           +23.4    n/a      n/a   5,890.8
-top-route-8     top      detailed     -122.3    -10,486.9   +8.5     24       n/a   n/a
-                         route
-top-route-8     top      ECO          stopped   n/a         n/a      n/a      371   n/a
-top-place-9     top      placement    +33.9     0           +16.1    n/a      n/a   6,032.5
-top-route-9     top      ECO          -61.4     -2,775.4    +5.8     195      0     n/a
-top-route-10    top      ECO          -20.5     -59.1       -14.0    44       0     n/a
-top-route-11    top      placement    -400.1    n/a         n/a      n/a      n/a   n/a
-top-place-12    top      placement    +10.0     0           +10.8    n/a      n/a   6,138.7
-top-route-12    top      ECO          +0.2      0           +8.6     66       0     n/a
-top-route-12    top      sign-off     -12.3     -77.2       -5.5     n/a      n/a   n/a
-top-route-13    top      sign-off     -0.8      -0.8        +6.5     66       n/a   n/a
-top-route-14    top      ECO          +33.7     0           +20.3    66       0     n/a
-top-route-14    top      sign-off     +31.7     0           +6.7     n/a      n/a   n/a
-top-route-15    top      ECO          +35.8     0           +20.2    8        0     n/a
-top-route-16    top      global route n/a       n/a         n/a      2        n/a   n/a
-top-route-17    top      ECO          +36.3     0           +20.0    15       0     n/a
-top-route-18    top      ECO          +35.4     0           +20.0    45       0     n/a
-bank-route-13   llr_bank sign-off     +6.0      0           +12.9    0        0     2,144.0
-top-route-20    top      ECO          +36.5     0           +21.9    3        0     n/a
-top-route-22    top      ECO          +48.6     0           +6.8     0        0     n/a
-top-route-23    top      sign-off     +49.3     0           +2.5     0        0     n/a
-top-route-24    top      ECO          +37.5     0           +21.0    1        0     n/a
-bank-route-14   llr_bank sign-off     +4.9      0           +12.8    0        0     n/a
-top-route-25    top      ECO          +38.2     0           +20.4    1        0     n/a
-=============== ======== ============ ========= =========== ======== ======== ===== ===========
+==================== ======== ============ ========= =========== ======== ======== ===== ===========
+Run                  Level    Stage        WNS (ps)  TNS (ps)    Hold     Overflow DRC   Area (um2)
+==================== ======== ============ ========= =========== ======== ======== ===== ===========
+bank-place-1         llr_bank placement    +70.3     0           +19.1    0.100    n/a   1,943.3
+top-place-1          top      placement    -382.3    -3,977.9    +19.2    0.099    n/a   5,815.4
+top-place-2          top      placement    -654.2    -11,305.0   +20.1    0.100    n/a   5,856.6
+top-place-3          top      placement    -427.6    -12,456.1   +21.1    0.096    n/a   5,980.7
+top-place-4          top      placement    -461.9    -11,755.5   +21.1    0.094    n/a   5,979.6
+bank-route-1         llr_bank detailed     n/a       n/a         n/a      6        4     n/a
+                              route
+bank-route-2         llr_bank detailed     n/a       n/a         n/a      4        0     n/a
+                              route
+bank-route-8         llr_bank placement    +67.2     0           +16.1    0.099    n/a   1,946.1
+bank-route-8         llr_bank clock tree   +46.1     0           +15.0    n/a      n/a   2,102.1
+bank-route-8         llr_bank global route +28.4     0           +15.0    0        n/a   2,118.6
+bank-route-8         llr_bank ECO          +44.8     0           +13.2    n/a      0     2,118.6
+bank-route-8         llr_bank sign-off     +53.3     0           +12.3    n/a      0     2,118.6
+top-place-5          top      placement    +37.5     0           +36.1    0.096    n/a   5,891.4
+top-route-4          top      clock tree   -9.2      -20.0       +15.0    n/a      n/a   6,816.5
+top-route-7          top      global route -408.2    -56,594.7   -12.0    35       n/a   6,816.5
+top-route-7          top      detailed     n/a       n/a         n/a      n/a      0     6,816.5
+                              route
+top-route-7          top      ECO          -208.6    -21,373.3   +0.2     n/a      0     7,005.3
+top-route-7          top      sign-off     -193.4    -18,570     +5.1     n/a      0     7,005.3
+top-place-6          top      placement    +50.2     0           +23.4    n/a      n/a   5,890.8
+top-route-8          top      detailed     -122.3    -10,486.9   +8.5     24       n/a   n/a
+                              route
+top-route-8          top      ECO          stopped   n/a         n/a      n/a      371   n/a
+top-place-9          top      placement    +33.9     0           +16.1    n/a      n/a   6,032.5
+top-route-9          top      ECO          -61.4     -2,775.4    +5.8     195      0     n/a
+top-route-10         top      ECO          -20.5     -59.1       -14.0    44       0     n/a
+top-route-11         top      placement    -400.1    n/a         n/a      n/a      n/a   n/a
+top-place-12         top      placement    +10.0     0           +10.8    n/a      n/a   6,138.7
+top-route-12         top      ECO          +0.2      0           +8.6     66       0     n/a
+top-route-12         top      sign-off     -12.3     -77.2       -5.5     n/a      n/a   n/a
+top-route-13         top      sign-off     -0.8      -0.8        +6.5     66       n/a   n/a
+top-route-14         top      ECO          +33.7     0           +20.3    66       0     n/a
+top-route-14         top      sign-off     +31.7     0           +6.7     n/a      n/a   n/a
+top-route-15         top      ECO          +35.8     0           +20.2    8        0     n/a
+top-route-16         top      global route n/a       n/a         n/a      2        n/a   n/a
+top-route-17         top      ECO          +36.3     0           +20.0    15       0     n/a
+top-route-18         top      ECO          +35.4     0           +20.0    45       0     n/a
+bank-route-13        llr_bank sign-off     +6.0      0           +12.9    0        0     2,144.0
+top-route-20         top      ECO          +36.5     0           +21.9    3        0     n/a
+top-route-22         top      ECO          +48.6     0           +6.8     0        0     n/a
+top-route-23         top      sign-off     +49.3     0           +2.5     0        0     n/a
+top-route-24         top      ECO          +37.5     0           +21.0    1        0     n/a
+bank-route-14        llr_bank sign-off     +4.9      0           +12.8    0        0     n/a
+top-route-25         top      ECO          +38.2     0           +20.4    1        0     n/a
+top-route-25         top      sign-off     +27.6     0           +20.2    n/a      0     n/a
+release-1.0          llr_bank sign-off     +4.9      0           +12.8    n/a      0     n/a
+release-1.0          top      sign-off     +27.6     0           +20.2    n/a      0     n/a
+release-1.0-bars     llr_bank sign-off     +4.9      0           +12.8    n/a      0     n/a
+release-1.0-bars     top      sign-off     +27.6     0           +20.2    n/a      0     n/a
+==================== ======== ============ ========= =========== ======== ======== ===== ===========
 
 The area is that of the standard cells after placement repair, without taps
 and macros, and from the tree on also without fill. The timing of
@@ -109,3 +114,13 @@ layouts is the release run (``release-1.0.rst``).
 ``mutant-assumptions-first.rst`` records the proofs of the bank port
 assumptions at the top on the RTL, and ``mutants-review-first.rst`` a
 second mutant draw and the testbench sections that answer it.
+
+The rows ``release-1.0`` are the whole sign-off runs of ``make signoff``
+on a fresh clone of commit 0460bd4 (``release-1.0.rst``, section 1), and
+the rows ``release-1.0-bars`` the ``signoff run --release`` runs at commit
+82b355b on the same layouts (section 6 there); the layouts are those of
+``bank-route-14`` and ``top-route-25``, so the figures are equal. After
+release 1.0 the targets ``make deck-baseline`` and ``make drc-classes``
+were removed, since sign-off's drc check judges the rule classes itself;
+``deck-baseline-first.rst`` and ``drc-classes-first.rst`` remain as the
+records of what those runs found.
