@@ -30,7 +30,8 @@ View                       Content
 ``llr_bank.*``             The same views of the bank partition
 ``constraints/*.sdc``      Constraints of both levels by mode, and the
                            bank's port budgets, with which the bank was
-                           signed off
+                           signed off, each with its reference register
+                           named
 ``MANIFEST.json``          Each file with its checksum, the commit and the
                            tool versions
 ========================== ==================================================
@@ -42,9 +43,17 @@ and FF the two differed by at most 4.0 ps (``top-route-25``). With several corne
 the slow corner's clock-to-output, which hides hold violations at the next
 level up. The views are written from the functional constraints with
 ``set_driving_cell`` passed over, because a port driver would add its delay
-to every arc of the model. The SDC files source a procedure of the sign-off
-installation that counts port delays from the mean clock arrival at the
-registers, so it must be present where they are read.
+to every arc of the model. The project's constraints count port delays from the mean clock arrival
+at the registers through a procedure of the sign-off installation. The
+hand-off copies do not need it. ``scripts/handoff_sdc.tcl`` reads each
+level's routed netlist and parasitics at SS, TT and FF in the timer, lets
+the procedure pick the register nearest the mean arrival in the session of
+each mode, and writes the constraints with that register named as the
+reference pin of every port delay. The bank's port budgets are written into
+its func and shift files, since the two modes can pick different
+registers, and ``llr_bank.budgets.sdc`` is that of func. ``make
+handoff-check`` reads every hand-off SDC in both programs with any file
+outside the hand-off folder refused.
 
 The memories of the bank (``fakeram_256x64`` and ``fakeram7_128x64``) come
 with a typical timing view only. Their delays are derated by 10% at every

@@ -50,10 +50,43 @@ $(addprefix $(HANDOFF)/,$(HANDOFF_BANK)): $(BANK_VIEWS)
 	mkdir -p $(dir $@)
 	cp $(BANK_WORK)/views/$(notdir $@) $@
 
-# The bank's func constraints hold its port budgets
-$(HANDOFF)/constraints/%.sdc: constraints/%.sdc
-	mkdir -p $(dir $@)
-	cp $< $@
+# Constraints that count port delays from the mean clock arrival name the
+# register that the sign-off procedure picks on the routed tree, so that
+# they read without it. One timer session per level and mode, over all three
+# corners. The modes can pick different registers, so the bank's budgets are
+# written into each mode's file, and the budgets file on its own is that of
+# func.
+SDC_WORK := $(HANDOFF_WORK)/sdc
+
+# $(call handoff_sdc,level,netlist,view folder,libraries by corner (a
+# function of the corner),mode sdc,sources,outputs,log)
+handoff_sdc = HANDOFF_LEVEL=$(1) HANDOFF_NETLIST=$(2) HANDOFF_MODE_SDC=$(strip $(5)) \
+              HANDOFF_SOURCES='$(strip $(6))' HANDOFF_OUTPUTS='$(strip $(7))' \
+              $(foreach corner,SS TT FF,HANDOFF_LIBS_$(corner)='$(call $(4),$(corner))' \
+                HANDOFF_SPEF_$(corner)=$(3)/$(1)_$(corner).spef) \
+              $(TIMER) scripts/handoff_sdc.tcl > $(strip $(8)) 2>&1 \
+              || { grep -E '^(FAIL|Error)' $(strip $(8)); tail -3 $(strip $(8)); exit 1; }
+
+bank_sdc_libs = $(call corner_libs,$(BANK_VT),$(1)) $(SRAM_LIBS)
+top_sdc_libs  = $(call corner_libs,$(TOP_VT),$(1)) $(BANK_WORK)/views/llr_bank_$(1).lib
+
+$(HANDOFF)/constraints/llr_bank.func.sdc $(HANDOFF)/constraints/llr_bank.budgets.sdc &: \
+    constraints/llr_bank.func.sdc constraints/llr_bank.budgets.sdc $(BANK_VIEWS) scripts/handoff_sdc.tcl
+	mkdir -p $(SDC_WORK)
+	$(call handoff_sdc,llr_bank,$(BANK_WORK)/views/llr_bank.v,$(BANK_WORK)/views,bank_sdc_libs,\
+	  constraints/llr_bank.func.sdc,constraints/llr_bank.func.sdc constraints/llr_bank.budgets.sdc,\
+	  $(HANDOFF)/constraints/llr_bank.func.sdc $(HANDOFF)/constraints/llr_bank.budgets.sdc,$(SDC_WORK)/llr_bank.func.log)
+
+$(HANDOFF)/constraints/llr_bank.shift.sdc: constraints/llr_bank.shift.sdc constraints/llr_bank.budgets.sdc \
+                                           $(BANK_VIEWS) scripts/handoff_sdc.tcl
+	mkdir -p $(SDC_WORK)
+	$(call handoff_sdc,llr_bank,$(BANK_WORK)/views/llr_bank.v,$(BANK_WORK)/views,bank_sdc_libs,\
+	  $<,$<,$@,$(SDC_WORK)/llr_bank.shift.log)
+
+$(HANDOFF)/constraints/charr_llr.%.sdc: constraints/charr_llr.%.sdc $(TOP_VIEW_LIBS) scripts/handoff_sdc.tcl
+	mkdir -p $(SDC_WORK)
+	$(call handoff_sdc,charr_llr,$(TOP_VIEW_WORK)/views/charr_llr.v,$(TOP_VIEW_WORK)/views,top_sdc_libs,\
+	  $<,$<,$@,$(SDC_WORK)/charr_llr.$*.log)
 
 $(HANDOFF_MANIFEST): $(HANDOFF_FILES) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py write --folder $(HANDOFF) --output $@ $(addprefix --file ,$(HANDOFF_NAMES)) \
@@ -134,7 +167,9 @@ handoff-compare:
 # Copies of the folder, by links, each with one file spoilt, must fail:
 # the top's TT Liberty cut in half (the manifest on that file alone and the
 # read-back in both programs), the bank's FF Liberty in place of its SS one,
-# and the bank's netlist with one flip-flop of a cell that no library has.
+# the bank's netlist with one flip-flop of a cell that no library has, and
+# the top's func constraints as the project keeps them, which source the
+# sign-off installation's procedure.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 
 # $(call bad_copy,folder)
@@ -170,4 +205,8 @@ handoff-check-bad:
 	! cmp -s $(HANDOFF)/llr_bank.v $(HANDOFF_BAD)/box/llr_bank.v || { echo "no flip-flop was renamed"; exit 1; }
 	@$(call must_fail,timer,llr_bank,SS,netlist,$(HANDOFF_BAD)/box,[0-9]* cells with a timing view$(comma) 1 without)
 	@$(call must_fail,layout,llr_bank,SS,netlist,$(HANDOFF_BAD)/box,\(netlist\|[0-9]* cells with a timing view$(comma) 1 without\))
-	@echo "the checks failed on the cut Liberty, the swapped corner and the unknown cell, as they must"
+	$(call bad_copy,$(HANDOFF_BAD)/helper)
+	rm $(HANDOFF_BAD)/helper/constraints/charr_llr.func.sdc
+	cp constraints/charr_llr.func.sdc $(HANDOFF_BAD)/helper/constraints/charr_llr.func.sdc
+	@$(foreach program,$(CHECK_PROGRAMS),$(call must_fail,$(program),charr_llr,SS,netlist,$(HANDOFF_BAD)/helper,SDC .*sources .*outside the hand-off folder);)
+	@echo "the checks failed on the cut Liberty, the swapped corner, the unknown cell and the constraints that need the sign-off installation, as they must"

@@ -107,6 +107,7 @@ set bank_lef  $folder/llr_bank.lef
 set netlist   $folder/$level.v
 set spef      $folder/${level}_$corner.spef
 set sdc       $folder/constraints/$level.func.sdc
+set shift_sdc $folder/constraints/$level.shift.sdc
 set tech_lef  $::env(CHECK_TECH_LEF)
 set cell_lefs $::env(CHECK_CELL_LEFS)
 
@@ -119,7 +120,7 @@ if {$with_views} {
     lappend inputs $view_lib
 }
 if {$with_netlist} {
-    lappend inputs {*}$cell_libs $spef $sdc
+    lappend inputs {*}$cell_libs $spef $sdc $shift_sdc
 }
 if {$with_bank} {
     lappend inputs $bank_lib
@@ -150,6 +151,17 @@ if {[llength $missing]} {
     exit 1
 }
 file mkdir $work
+
+# The constraints must read without any file outside the hand-off, such as a
+# procedure of the sign-off installation
+rename source source_anywhere
+proc source {args} {
+    set path [file normalize [lindex $args end]]
+    if {![string match [file normalize $::folder]/* $path]} {
+        error "sources $path, which is outside the hand-off folder"
+    }
+    uplevel 1 [list source_anywhere {*}$args]
+}
 
 # ------------------------------------------------------------------------------
 # Abstracts and libraries
@@ -332,6 +344,12 @@ if {"netlist" in $parts} {
             }
             report_checks -path_delay max -digits 1
             report_checks -path_delay min -digits 1
+        }
+
+        # The shift constraints come last and define the clock anew
+        attempt "SDC $shift_sdc" {
+            delete_clock [all_clocks]
+            read_sdc $shift_sdc
         }
     }
 }
