@@ -642,6 +642,35 @@ flat-timing-bad:
 	    && ! grep -q '^FAIL  func SS: u_bank[0-46-7] has' $(FLAT_WORK)/bad/spef.log \
 	    || { echo "the check passed a bank without its SPEF"; exit 1; }
 	@echo "the check failed on the cut period and on the missing SPEF, as it must"
+# ------------------------------------------------------------------------------
+# Register clock arrival of the top and of each bank
+# ------------------------------------------------------------------------------
+
+# From the flat session at SS: the top's registers must be clocked at most
+# 400 ps after the edge at the clock pin on the mean, and each bank's
+# registers within 25 ps of the top's on the mean.
+.PHONY: clock-arrival clock-arrival-bad
+
+ARRIVAL_TOP_MAX     ?= 400
+ARRIVAL_BANK_OFFSET ?= 25
+ARRIVAL_CHECKS      := 9
+ARRIVAL_LOG         ?= $(FLAT_WORK)/arrival
+
+clock-arrival:
+	$(flat_prepare)
+	FLAT_ARRIVAL_TOP_MAX=$(ARRIVAL_TOP_MAX) FLAT_ARRIVAL_BANK_OFFSET=$(ARRIVAL_BANK_OFFSET) \
+	$(call flat_session,func,SS,constraints/charr_llr.func.sdc,$(call flat_spefs,SS),$(ARRIVAL_LOG)); \
+	  grep -E '^ARRIVAL|^(PASS|FAIL)  func SS: (top|u_bank[0-7]) registers' $(ARRIVAL_LOG).log | tee $(ARRIVAL_LOG).txt; \
+	  test $$(grep -c '^PASS' $(ARRIVAL_LOG).txt) -eq $(ARRIVAL_CHECKS) -a $$(grep -c '^FAIL' $(ARRIVAL_LOG).txt) -eq 0
+
+# Limits of 300 ps and 0 ps must fail the top and every bank
+clock-arrival-bad:
+	! $(MAKE) --no-print-directory clock-arrival ARRIVAL_TOP_MAX=300 ARRIVAL_BANK_OFFSET=0 \
+	  ARRIVAL_LOG=$(FLAT_WORK)/bad/arrival > /dev/null 2>&1 || { echo "the check passed limits of 300 and 0 ps"; exit 1; }
+	grep '^FAIL' $(FLAT_WORK)/bad/arrival.txt
+	test $$(grep -c '^FAIL' $(FLAT_WORK)/bad/arrival.txt) -eq $(ARRIVAL_CHECKS) || { echo "not every limit failed"; exit 1; }
+	@echo "the check failed on the tightened limits, as it must"
+
 include make/handoff.mk
 
 include make/latency.mk

@@ -410,6 +410,61 @@ puts $skew_report $text
 close $skew_report
 
 # ------------------------------------------------------------------------------
+# Register clock arrival by level
+# ------------------------------------------------------------------------------
+
+# Mean arrival of the top's registers and of each bank's, macros and clock
+# gates left out. The limits are judged only where they are given.
+if {$propagated} {
+    set arrivals [dict create top {}]
+    foreach bank $banks {
+        dict set arrivals $bank {}
+    }
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match fakeram* $cell] || [string match ICG* $cell]} {
+            continue
+        }
+        set name [get_full_name $pin]
+        set scope [expr {[regexp $in_bank $name] ? [lindex [split $name /] 0] : "top"}]
+        set arrival [clock_arrival $pin]
+        if {$arrival eq ""} {
+            result 0 "$mode $corner: no arrival of clk at $name"
+            continue
+        }
+        dict lappend arrivals $scope $arrival
+    }
+    set top_mean ""
+    dict for {scope values} $arrivals {
+        if {![llength $values]} {
+            result 0 "$mode $corner: no register arrival in $scope"
+            continue
+        }
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        if {$scope eq "top"} {
+            set top_mean $mean
+        }
+        figure clock_arrival_${scope}_${mode}_${corner}_ps [format %.1f $mean]
+        puts [format "ARRIVAL %s %s %-8s %6d registers, mean %6.1f ps, %6.1f to %6.1f ps" $mode $corner $scope \
+                  [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+    if {[info exists ::env(FLAT_ARRIVAL_TOP_MAX)] && $top_mean ne ""} {
+        result [expr {$top_mean <= $::env(FLAT_ARRIVAL_TOP_MAX)}] \
+            [format "%s %s: top registers clocked at %.1f ps on the mean, at most %s ps" $mode $corner $top_mean $::env(FLAT_ARRIVAL_TOP_MAX)]
+        foreach bank $banks {
+            set values [dict get $arrivals $bank]
+            if {![llength $values]} {
+                continue
+            }
+            set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $top_mean}]
+            figure clock_arrival_offset_${bank}_${mode}_${corner}_ps [format %.1f $offset]
+            result [expr {abs($offset) <= $::env(FLAT_ARRIVAL_BANK_OFFSET)}] \
+                [format "%s %s: %s registers %+.1f ps from the top's on the mean, at most %s ps" $mode $corner $bank $offset $::env(FLAT_ARRIVAL_BANK_OFFSET)]
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Slew, capacitance and fanout
 # ------------------------------------------------------------------------------
 
