@@ -35,10 +35,9 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Mean clock arrival of the top's registers and of the banks' registers
-proc clock_offset {insertion} {
+# Mean clock arrival of the top's registers, and of each bank's registers
+proc clock_offsets {insertion} {
     set top {}
-    set banks {}
     foreach pin [get_pins -hierarchical */CLK] {
         set master [get_property [get_cells -of_objects $pin] ref_name]
         if {[string match ICG* $master]} {
@@ -46,44 +45,73 @@ proc clock_offset {insertion} {
         }
         lappend top [get_property $pin arrival_max_rise]
     }
+    set banks {}
     foreach pin [get_pins u_bank*/$::env(CLOCK_PORT)] {
         set slew [get_property $pin slew_max_rise]
-        lappend banks [expr {[get_property $pin arrival_max_rise] + [table_value $insertion $slew]}]
+        dict set banks [get_full_name [get_cells -of_objects $pin]] \
+            [expr {[get_property $pin arrival_max_rise] + [table_value $insertion $slew]}]
     }
-    return [list [mean $top] [mean $banks]]
+    return [list [mean $top] $banks]
 }
 
-set insertion [view_insertion $::env(BANK_VIEWS)/llr_bank_SS.lib]
-set added 0
-for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
-    lassign [clock_offset $insertion] top banks
-    set offset [expr {$top - $banks}]
-    utl::info FLW 981 [format "Clock balance round %d: top registers %.1f ps, bank registers %.1f ps" $round $top $banks]
-    if {abs($offset) <= $::env(CLOCK_BALANCE_TOLERANCE)} {
-        break
-    }
-
-    # The earlier branch waits one cell more: the banks ahead of their
-    # centre buffer, the top's tree ahead of its root
+proc delay_cell {loads} {
     set block [ord::get_db_block]
-    if {$offset > 0} {
-        set loads [list [$block findITerm clock_banks/A]]
-    } else {
+    set units [$block getDbUnitsPerMicron]
+    set place [[[lindex $loads 0] getInst] getLocation]
+    insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) \
+        -load_pins [lmap iterm $loads { get_pins [$iterm getName] }] \
+        -location [list [expr {[lindex $place 0] / double($units)}] [expr {[lindex $place 1] / double($units)}]] \
+        -buffer_name clock_delay -net_name clock_delay
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Each bank aims at the top's mean plus CLOCK_BALANCE_TARGET, within the
+# tolerance. The top's tree waits first, until no bank is later than that.
+# Then each bank that is earlier waits one cell more ahead of its own
+# driver, round by round, and the top waits no more.
+set insertion [view_insertion $::env(BANK_VIEWS)/llr_bank_SS.lib]
+set block [ord::get_db_block]
+set added 0
+set top_done 0
+for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
+    lassign [clock_offsets $insertion] top banks
+    set latest [tcl::mathfunc::max {*}[dict values $banks]]
+    if {$round == 0} {
+        dict for {bank arrival} $banks {
+            utl::info FLW 984 [format "Clock balance before: %s registers at %.1f ps" $bank $arrival]
+        }
+    }
+    utl::info FLW 981 [format "Clock balance round %d: top registers %.1f ps, banks %.1f to %.1f ps" \
+                           $round $top [tcl::mathfunc::min {*}[dict values $banks]] $latest]
+    set aim [expr {$top + $::env(CLOCK_BALANCE_TARGET)}]
+    if {!$top_done && $latest > $aim + $::env(CLOCK_BALANCE_TOLERANCE)} {
         set loads {}
         foreach iterm [[[$block findBTerm $::env(CLOCK_PORT)] getNet] getITerms] {
             if {[[$iterm getInst] getName] ne "clock_banks_root"} {
                 lappend loads $iterm
             }
         }
+        delay_cell $loads
+        incr added
+        continue
     }
-    set place [[[lindex $loads 0] getInst] getLocation]
-    set units [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) \
-        -load_pins [lmap iterm $loads { get_pins [$iterm getName] }] \
-        -location [list [expr {[lindex $place 0] / double($units)}] [expr {[lindex $place 1] / double($units)}]] \
-        -buffer_name clock_delay -net_name clock_delay
-    incr added
-    detailed_placement
-    estimate_parasitics -placement
+    set top_done 1
+    set early {}
+    dict for {bank arrival} $banks {
+        if {$arrival < $aim - $::env(CLOCK_BALANCE_TOLERANCE)} {
+            lappend early $bank
+        }
+    }
+    if {![llength $early]} {
+        break
+    }
+    foreach bank $early {
+        delay_cell [list [$block findITerm clock_bank_$bank/A]]
+        incr added
+    }
+}
+dict for {bank arrival} $banks {
+    utl::info FLW 983 [format "Clock balance: %s registers %+.1f ps from the top's" $bank [expr {$arrival - $top}]]
 }
 utl::info FLW 982 "Clock balance: $added delay cells added"

@@ -52,11 +52,18 @@ set centre_x     [expr {([$die xMin] + [$die xMax]) / 2}]
 set root_net   [trunk_buffer clock_banks_root $::env(CLOCK_TRUNK_CELL) [$clock_port getNet] [$pin_box xMax] [$pin_box yMin]]
 set centre_net [trunk_buffer clock_banks $::env(CLOCK_TRUNK_CELL) $root_net $centre_x $channel_y]
 
+# Each bank pin gets a driver of its own just below it, so that the pin sees
+# a sharp edge after the lower bank's long wire from the channel, and each
+# bank can be delayed alone (clock_balance.tcl)
+set row_step [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
 set column 0
 dict for {x pins} $columns {
     set column_net [trunk_buffer clock_bank_column$column $::env(CLOCK_BANK_CELL) $centre_net $x $channel_y]
     foreach pin $pins {
-        $pin connect $column_net
+        set bank [[$pin getInst] getName]
+        set below [expr {[[[$pin getInst] getBBox] yMin] - $row_step}]
+        set bank_net [trunk_buffer clock_bank_$bank $::env(CLOCK_BANK_CELL) $column_net [[$pin getBBox] xMin] $below]
+        $pin connect $bank_net
     }
     incr column
 }

@@ -7,9 +7,11 @@
 # the tree behind a single gate took some 300 ps. The tree builder balances
 # the rest of the clock to that, and the 5% derates on the long latency then
 # broke hold on nearly every register. Each gate is therefore copied once for
-# every square of CLOCK_GATE_REACH that holds its registers, and each copy
-# clocks the registers of its square. The copies share the gate's clock,
-# enable and test enable, so the logic is unchanged.
+# every square of CLOCK_GATE_REACH that holds its registers, and a square
+# with more than CLOCK_GATE_FANOUT registers is halved until each part has
+# no more, so that each copy drives its registers without a buffer. The
+# copies share the gate's clock, enable and test enable, so the logic is
+# unchanged.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -25,6 +27,42 @@ foreach inst [$block getInsts] {
         $inst swapMaster $gate_master
         lappend gates $inst
     }
+}
+
+# A square with more registers than one gate drives alone is halved across
+# its longer side until each part is small enough
+set fanout $::env(CLOCK_GATE_FANOUT)
+
+proc pin_centre {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc halve {members fanout} {
+    if {[llength $members] <= $fanout} {
+        return [list $members]
+    }
+    set xs [lmap iterm $members { lindex [pin_centre $iterm] 0 }]
+    set ys [lmap iterm $members { lindex [pin_centre $iterm] 1 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set keyed [lmap iterm $members { list [lindex [pin_centre $iterm] $axis] $iterm }]
+    set sorted [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [halve [lrange $sorted 0 [expr {$half - 1}]] $fanout] [halve [lrange $sorted $half end] $fanout]]
+}
+
+proc split_groups {squares fanout} {
+    set groups {}
+    dict for {key members} $squares {
+        set part 0
+        foreach group [halve $members $fanout] {
+            dict set groups [concat $key $part] $group
+            incr part
+        }
+    }
+    return $groups
 }
 
 set copies 0
@@ -46,6 +84,7 @@ foreach gate $gates {
         set key [list [expr {[$box xMin] / $reach}] [expr {[$box yMin] / $reach}]]
         dict lappend squares $key $iterm
     }
+    set squares [split_groups $squares $fanout]
     if {[dict size $squares] < 2} {
         continue
     }

@@ -109,14 +109,20 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_LEVEL)/scan_stitch.tcl
 # ------------------------------------------------------------------------------
 
 export SETUP_SLACK_MARGIN     = 0
-# The margin covers what routing took from the port registers' hold in
-# top-route-10 (14 ps at FF); at 30 ps (top-route-11, with other changes)
-# the repair ran out of buffers
-export HOLD_SLACK_MARGIN      = 20
+# The tree stage's repair reads placement estimates, which put hold some
+# 30 ps worse than the routed layout (a port register of top-route-25 left
+# with 51 ps after 66 ps of buffers), so it mends only what misses by more
+# than 20 ps and leaves the rest to the ECO. Hold is mended with the kit's
+# delay cells, which need fewer cells and less area than buffers.
+export HOLD_SLACK_MARGIN      = -20
 export HOLD_BUFFER_PERCENT    = 45
+export HOLD_CELLS             = HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
-export CLOCK_GATE_REACH       = 40
-export CLOCK_GATE_CELL        = ICGx1_ASAP7_75t_L
+# Each gate copy drives at most 16 registers within 20 um, with no buffer
+# behind it, so that the tree ends at the copies
+export CLOCK_GATE_REACH       = 20
+export CLOCK_GATE_CELL        = ICGx5_ASAP7_75t_L
+export CLOCK_GATE_FANOUT      = 16
 export PRE_CTS_TCL            = $(FLOW_LEVEL)/clock_tree.tcl
 export POST_CTS_TCL           = $(FLOW_LEVEL)/post_cts.tcl
 # Bank trunk cells, and the delay cell that balances it against the tree
@@ -125,7 +131,11 @@ export CLOCK_TRUNK_CELL       = BUFx16f_ASAP7_75t_L
 export CLOCK_BANK_CELL        = BUFx12f_ASAP7_75t_L
 export CLOCK_DELAY_CELL       = BUFx2_ASAP7_75t_L
 export CLOCK_BALANCE_ROUNDS   = 20
-export CLOCK_BALANCE_TOLERANCE = 8
+# At the tree stage the banks are aimed 19 ps ahead of the top's registers:
+# routed, every bank came out 9 to 26 ps later against the top than the
+# tree stage's estimate had it (19 ps on the mean)
+export CLOCK_BALANCE_TARGET   = -19
+export CLOCK_BALANCE_TOLERANCE = 10
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -161,7 +171,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # 20 ps) 23 ps worse at a bank output into a clock gate's enable, so the ECO
 # aims that much higher
 export ECO_SETUP_MARGIN = 35
-export ECO_HOLD_MARGIN  = 20
+# Sign-off read release 1.0's top within 0.2 ps of the ECO in hold, and flat
+# timing 6.1 ps worse than the views at the bank boundary, so 7 ps
+export ECO_HOLD_MARGIN  = 7
 export ECO_ROUNDS       = 3
 
 # ------------------------------------------------------------------------------

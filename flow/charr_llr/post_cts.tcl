@@ -27,6 +27,9 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# The kit's delay cells take a hold path further for their area than
+# buffers do, and the platform's list bars them with its other small cells
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing_helper -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 
