@@ -13,7 +13,7 @@
 # Environment: ECO_DB, ECO_OUT, ECO_SDC, ECO_SLOW_LIBS, ECO_FAST_LIBS,
 # ECO_BANK_SLOW, ECO_BANK_FAST, ECO_RC, ECO_RULES, ECO_DONT_USE,
 # ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ECO_ROUNDS, ECO_REPORTS,
-# MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, FILL_CELLS.
+# MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, FILL_CELLS, HOLD_CELLS.
 
 define_corners slow fast
 read_db $::env(ECO_DB)
@@ -29,6 +29,7 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $::env(ECO_RC)
 set_dont_use $::env(ECO_DONT_USE)
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 
 set reports $::env(ECO_REPORTS)
 set rules   $::env(ECO_RULES)
