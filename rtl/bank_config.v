@@ -4,6 +4,7 @@
 
 module bank_config (
   input  wire         clk,
+  input  wire         gate_clk,
   input  wire         reset,
   input  wire         scan_en,
   input  wire         cfg_valid,
@@ -16,7 +17,8 @@ module bank_config (
   input  wire         table_low_load,
   input  wire         table_high_load,
   output reg  [159:0] region_map,
-  output wire [127:0] llr_table
+  output wire [127:0] llr_table,
+  output wire         clock_enable
 );
 
   localparam PAGES = 3;
@@ -33,6 +35,8 @@ module bank_config (
   wire [63:0] table_read_data;
   wire [19:0] map_word;
   wire [159:0] page_map;
+  wire [PAGES*WORDS-1:0] word_enables;
+  wire        table_clock_enable;
 
   wire stage_clk;
   wire die_clk;
@@ -74,7 +78,7 @@ module bank_config (
         assign word_enable = reset | (map_write & (cfg_address[4:3] == page) & (cfg_address[2:0] == word));
 
         clock_gate u_word_gate (
-          .clk         (clk),
+          .clk         (gate_clk),
           .enable      (word_enable),
           .test_enable (scan_en),
           .gated_clk   (word_clk)
@@ -85,6 +89,7 @@ module bank_config (
         end
 
         assign maps[160*page + 20*word +: 20] = entries;
+        assign word_enables[WORDS*page + word] = word_enable;
       end
     end
   endgenerate
@@ -94,7 +99,7 @@ module bank_config (
   // --------------------------------------------------------------------------
 
   clock_gate u_stage_gate (
-    .clk         (clk),
+    .clk         (gate_clk),
     .enable      (table_low_write),
     .test_enable (scan_en),
     .gated_clk   (stage_clk)
@@ -118,6 +123,7 @@ module bank_config (
 
   assign table_address = start ? {start_die, 1'b0} : (table_second_read ? {second_die, 1'b1} : cfg_address[7:1]);
 
+  // Pending flag, on the ungated clock
   always @(posedge clk) begin
     if (reset) begin
       table_pending <= 1'b0;
@@ -127,7 +133,7 @@ module bank_config (
   end
 
   clock_gate u_die_gate (
-    .clk         (clk),
+    .clk         (gate_clk),
     .enable      (start),
     .test_enable (scan_en),
     .gated_clk   (die_clk)
@@ -138,13 +144,14 @@ module bank_config (
   end
 
   sram_128x64 u_table_memory (
-    .clk          (clk),
+    .clk          (gate_clk),
     .scan_en      (scan_en),
     .chip_enable  (table_enable),
     .write_enable (table_write),
     .address      (table_address),
     .write_data   ({cfg_data, low_half}),
-    .read_data    (table_read_data)
+    .read_data    (table_read_data),
+    .clock_enable (table_clock_enable)
   );
 
   // --------------------------------------------------------------------------
@@ -155,7 +162,7 @@ module bank_config (
   assign page_map = start_page[1] ? maps[479:320] : (start_page[0] ? maps[319:160] : maps[159:0]);
 
   clock_gate u_map_gate (
-    .clk         (clk),
+    .clk         (gate_clk),
     .enable      (start),
     .test_enable (scan_en),
     .gated_clk   (map_clk)
@@ -166,7 +173,7 @@ module bank_config (
   end
 
   clock_gate u_table_low_gate (
-    .clk         (clk),
+    .clk         (gate_clk),
     .enable      (table_low_load),
     .test_enable (scan_en),
     .gated_clk   (table_low_clk)
@@ -177,7 +184,7 @@ module bank_config (
   end
 
   clock_gate u_table_high_gate (
-    .clk         (clk),
+    .clk         (gate_clk),
     .enable      (table_high_load),
     .test_enable (scan_en),
     .gated_clk   (table_high_clk)
@@ -188,5 +195,13 @@ module bank_config (
   end
 
   assign llr_table = {table_high, table_low};
+
+  // --------------------------------------------------------------------------
+  // Root gate enable
+  // --------------------------------------------------------------------------
+
+  // The die and map gates share start
+  assign clock_enable = (|word_enables) | table_low_write | start | table_low_load | table_high_load
+                      | table_clock_enable;
 
 endmodule

@@ -22,7 +22,8 @@ module bank_emit_control #(
   output wire                    table_second_read,
   output wire                    table_low_load,
   output wire                    table_high_load,
-  output reg                     llr_valid
+  output reg                     llr_valid,
+  output wire                    clock_enable
 );
 
   localparam SEGMENT_BITS = $clog2(64 / LANES);
@@ -126,6 +127,8 @@ module bank_emit_control #(
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
+
+  assign clock_enable = active;
 
   always @(posedge control_clk) begin
     if (reset) begin

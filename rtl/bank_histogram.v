@@ -12,7 +12,8 @@ module bank_histogram #(
   input  wire               count_last,
   input  wire [5*LANES-1:0] regions,
   output reg                hist_valid,
-  output reg  [12:0]        hist_count
+  output reg  [12:0]        hist_count,
+  output wire               clock_enable
 );
 
   localparam BINS           = 32;
@@ -145,5 +146,11 @@ module bank_histogram #(
   always @(posedge output_clk) begin
     hist_count <= counts[12:0];
   end
+
+  // --------------------------------------------------------------------------
+  // Root gate enable
+  // --------------------------------------------------------------------------
+
+  assign clock_enable = count_valid | bin_enable | control_active | readout;
 
 endmodule

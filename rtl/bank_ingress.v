@@ -20,7 +20,8 @@ module bank_ingress (
   output wire [4:0]  plane_enable,
   output wire [4:0]  plane_write,
   output wire [7:0]  plane_address,
-  output wire [63:0] plane_write_data
+  output wire [63:0] plane_write_data,
+  output wire        clock_enable
 );
 
   localparam DEPTH     = 8;
@@ -141,6 +142,11 @@ module bank_ingress (
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
+
+  // An entry gate opens only with beat_valid, which is part of
+  // control_active. The control gate's enable therefore covers all nine
+  // gates of the buffer.
+  assign clock_enable = control_active;
 
   always @(posedge control_clk) begin
     if (reset) begin

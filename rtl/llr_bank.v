@@ -57,6 +57,7 @@ module llr_bank #(
   reg [8:0]  cfg_addr_q;
   reg [31:0] cfg_data_q;
 
+  wire root_clk;
   wire in_clk;
   wire cmd_clk;
   wire cfg_clk;
@@ -70,7 +71,7 @@ module llr_bank #(
   end
 
   clock_gate u_in_gate (
-    .clk         (clk),
+    .clk         (root_clk),
     .enable      (in_valid),
     .test_enable (scan_en),
     .gated_clk   (in_clk)
@@ -84,7 +85,7 @@ module llr_bank #(
   end
 
   clock_gate u_cmd_gate (
-    .clk         (clk),
+    .clk         (root_clk),
     .enable      (cmd_valid),
     .test_enable (scan_en),
     .gated_clk   (cmd_clk)
@@ -98,7 +99,7 @@ module llr_bank #(
   end
 
   clock_gate u_cfg_gate (
-    .clk         (clk),
+    .clk         (root_clk),
     .enable      (cfg_valid),
     .test_enable (scan_en),
     .gated_clk   (cfg_clk)
@@ -141,11 +142,12 @@ module llr_bank #(
   wire                    table_second_read;
   wire                    table_low_load;
   wire                    table_high_load;
+  wire                    emit_clock_enable;
 
   bank_emit_control #(
     .LANES (LANES)
   ) u_emit_control (
-    .clk               (clk),
+    .clk               (root_clk),
     .reset             (reset),
     .scan_en           (scan_en),
     .start             (start),
@@ -162,7 +164,8 @@ module llr_bank #(
     .table_second_read (table_second_read),
     .table_low_load    (table_low_load),
     .table_high_load   (table_high_load),
-    .llr_valid         (llr_valid)
+    .llr_valid         (llr_valid),
+    .clock_enable      (emit_clock_enable)
   );
 
   // --------------------------------------------------------------------------
@@ -174,9 +177,11 @@ module llr_bank #(
   wire [7:0]  plane_address;
   wire [63:0] plane_write_data;
   wire [63:0] plane_read_data [0:4];
+  wire [4:0]  plane_clock_enable;
+  wire        ingress_clock_enable;
 
   bank_ingress u_ingress (
-    .clk              (clk),
+    .clk              (root_clk),
     .reset            (reset),
     .scan_en          (scan_en),
     .beat_valid       (beat_valid),
@@ -193,7 +198,8 @@ module llr_bank #(
     .plane_enable     (plane_enable),
     .plane_write      (plane_write),
     .plane_address    (plane_address),
-    .plane_write_data (plane_write_data)
+    .plane_write_data (plane_write_data),
+    .clock_enable     (ingress_clock_enable)
   );
 
   genvar plane;
@@ -201,13 +207,14 @@ module llr_bank #(
   generate
     for (plane = 0; plane < 5; plane = plane + 1) begin : g_plane_memory
       sram_256x64 u_plane_memory (
-        .clk          (clk),
+        .clk          (root_clk),
         .scan_en      (scan_en),
         .chip_enable  (plane_enable[plane]),
         .write_enable (plane_write[plane]),
         .address      (plane_address),
         .write_data   (plane_write_data),
-        .read_data    (plane_read_data[plane])
+        .read_data    (plane_read_data[plane]),
+        .clock_enable (plane_clock_enable[plane])
       );
     end
   endgenerate
@@ -218,9 +225,11 @@ module llr_bank #(
 
   wire [159:0] region_map;
   wire [127:0] llr_table;
+  wire         config_clock_enable;
 
   bank_config u_config (
     .clk               (clk),
+    .gate_clk          (root_clk),
     .reset             (reset),
     .scan_en           (scan_en),
     .cfg_valid         (cfg_write),
@@ -233,7 +242,8 @@ module llr_bank #(
     .table_low_load    (table_low_load),
     .table_high_load   (table_high_load),
     .region_map        (region_map),
-    .llr_table         (llr_table)
+    .llr_table         (llr_table),
+    .clock_enable      (config_clock_enable)
   );
 
   // --------------------------------------------------------------------------
@@ -247,21 +257,21 @@ module llr_bank #(
   wire [5*LANES-1:0] regions;
 
   clock_gate u_plane_gate (
-    .clk         (clk),
+    .clk         (root_clk),
     .enable      (plane_load),
     .test_enable (scan_en),
     .gated_clk   (plane_clk)
   );
 
   clock_gate u_region_gate (
-    .clk         (clk),
+    .clk         (root_clk),
     .enable      (region_load),
     .test_enable (scan_en),
     .gated_clk   (region_clk)
   );
 
   clock_gate u_output_gate (
-    .clk         (clk),
+    .clk         (root_clk),
     .enable      (output_load),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
@@ -303,17 +313,41 @@ module llr_bank #(
   // Histogram
   // --------------------------------------------------------------------------
 
+  wire histogram_clock_enable;
+
   bank_histogram #(
     .LANES (LANES)
   ) u_histogram (
+    .clk          (root_clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .count_valid  (count_valid),
+    .count_last   (count_last),
+    .regions      (regions),
+    .hist_valid   (hist_valid),
+    .hist_count   (hist_count),
+    .clock_enable (histogram_clock_enable)
+  );
+
+  // --------------------------------------------------------------------------
+  // Root clock gate
+  // --------------------------------------------------------------------------
+
+  // Every leaf gate of the bank hangs on root_clk, and the root opens when
+  // any of them does. A leaf's latch stays transparent while the root holds
+  // its clock low, and each gated clock therefore keeps exactly its edges.
+  // The six ungated registers stay on clk.
+  wire root_enable;
+
+  assign root_enable = in_valid | cmd_valid | cfg_valid | plane_load | region_load | output_load
+                     | emit_clock_enable | ingress_clock_enable | (|plane_clock_enable)
+                     | config_clock_enable | histogram_clock_enable;
+
+  clock_gate u_root_gate (
     .clk         (clk),
-    .reset       (reset),
-    .scan_en     (scan_en),
-    .count_valid (count_valid),
-    .count_last  (count_last),
-    .regions     (regions),
-    .hist_valid  (hist_valid),
-    .hist_count  (hist_count)
+    .enable      (root_enable),
+    .test_enable (scan_en),
+    .gated_clk   (root_clk)
   );
 
   // --------------------------------------------------------------------------

@@ -9,7 +9,8 @@ module sram_256x64 (
   input  wire        write_enable,
   input  wire [7:0]  address,
   input  wire [63:0] write_data,
-  output wire [63:0] read_data
+  output wire [63:0] read_data,
+  output wire        clock_enable
 );
 
   wire macro_clk;
@@ -24,6 +25,8 @@ module sram_256x64 (
     .test_enable (scan_en),
     .gated_clk   (macro_clk)
   );
+
+  assign clock_enable = macro_enable;
 
   fakeram_256x64 u_macro (
     .clk     (macro_clk),
