@@ -648,3 +648,4 @@ include make/latency.mk
 include make/analysis.mk
 include make/release.mk
 include make/mutants.mk
+include make/clock_gate.mk
