@@ -13,7 +13,10 @@ CHARR-LLR Design Review
 The plan was reviewed in two rounds by working concrete cases through it.
 Findings R1 to R11 come from the first round and S1 to S5 from the second.
 T1 and T2 are faults of the plan that testing found later, the first by the
-testbench and the second by a directed test. Every fix stands in the
+testbench and the second by a directed test. P1 to P6 come from a third
+round on the bank's root clock gate of release 1.1 (CHARR-LLR Design
+Specification, section 3.6), reviewed with the requirements and the changed
+plan alone. Every fix stands in the
 CHARR-LLR Design Specification. The findings are listed below, and a run
 that passes names its record.
 Faults of the RTL alone are left to the run records.
@@ -221,3 +224,60 @@ Faults of the RTL alone are left to the run records.
        behind a contended bank and the decoder holds another slot's
        emission. Passes in the bench and gate-level runs of the sign-off of
        ``top-route-25`` (``release-1.0``).
+   * - P1
+     - serious
+     - The valid pins ``in_valid``, ``cmd_valid`` and ``cfg_valid`` fed the
+       root gate's enable, whose clock comes at the bank's pin, while the
+       port budgets assume a register clocked at the bank's insertion delay.
+       A valid from the top's far side then lost about the insertion delay
+       from its one-cycle path, and the plan gave nothing to check it by.
+     - The three port gates hang on the ungated clock with the six ungated
+       registers, and the pins left the root's enable. The gates behind the
+       ports open on the registered valids.
+     - ``make clock-gate-proof``: the port gates open for every beat,
+       command and table write; ``in_gate_under_root`` of
+       ``clock-gate-proof-bad`` fails with a trace. Flat timing of the
+       release 1.1 layouts.
+   * - P2
+     - moderate
+     - Each port group was split between the ungated branch (its valid) and
+       the root's (its data), so the top could match only one of two
+       insertion delays.
+     - With P1 every port group is captured on the ungated branch, which
+       the layout balances against the root's registers at SS
+       (``flow/llr_bank/post_cts.tcl``).
+     - Port register skew at sign-off and ``make clock-arrival`` on the
+       release 1.1 layouts.
+   * - P3
+     - minor
+     - The idle figures of section 3.6 came from release 1.0, without the
+       root gate, and the list of what toggles in idle left out the
+       ungated branch and the top's own ungated registers.
+     - The list now names the port gates, the ungated registers and the
+       top's; the measured idle power of release 1.1 is in its run record.
+     - ``make idle-power`` on the release 1.1 layouts.
+   * - P4
+     - minor
+     - The plan said that every register with a synchronous reset sees the
+       clock during reset because the root is open then, which does not
+       follow for registers behind leaf gates that reset leaves closed.
+     - The text now says only what holds: a leaf gate open in reset opens
+       the root, so the root changes no register's clock in reset.
+     - ``make reset-check-top`` on the RTL and the final netlists.
+   * - P5
+     - minor
+     - One unknown leaf enable after reset now makes the root's enable,
+       and with it every gated clock of the bank, unknown in four-state
+       simulation.
+     - None in the plan; the four-state reset check covers it.
+     - ``make reset-check-top`` on the RTL and the final netlists (no
+       unknown control output after reset).
+   * - P6
+     - minor
+     - A fault that holds the root open changes no register's edges, so no
+       testbench run and no scan pattern can see it.
+     - The proof now also shows that the root opens only with a leaf gate
+       (``with_hold_term`` of ``clock-gate-proof-bad`` fails with a trace).
+       A mutant of that kind survives the testbench by construction and
+       is listed as such if a draw picks it.
+     - ``make clock-gate-proof``.

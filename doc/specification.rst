@@ -396,12 +396,12 @@ Registers are clock-gated by group, as follows:
   entries and the proposal entries in the top
 - each macro, by its chip enable
 
-In each bank these leaf gates take their clock from one root gate
-(``u_root_gate``) at the bank's clock pin. Only six registers stay on the
-ungated clock, as listed below.
+In each bank the leaf gates behind the port registers take their clock
+from one root gate (``u_root_gate``) at the bank's clock pin. The three
+port gates and six registers stay on the ungated clock, as listed below.
 
 =========================== ==============================================
-Register                    Content
+Register or gate            Content
 =========================== ==============================================
 ``rst_q``                   bank reset port register
 ``hold_q``                  emission hold port register
@@ -409,15 +409,22 @@ Register                    Content
 ``cmd_valid_q``             command valid port register
 ``cfg_valid_q``             configuration write valid port register
 ``u_config.table_pending``  LLR table write waiting for a free cycle
+``u_in_gate``               beat port registers, enabled by ``in_valid``
+``u_cmd_gate``              command port registers, enabled by
+                            ``cmd_valid``
+``u_cfg_gate``              configuration port registers, enabled by
+                            ``cfg_valid``
 =========================== ==============================================
 
-The root's enable is the OR of the enables of all 55 leaf gates of the
-bank. A leaf gate's latch stays transparent while the root holds its clock
-low and closes at the same rising edge as before. Every gated clock
-therefore keeps the edges that it would have on the clock pin, and no
-enable has to open ahead of its beat, command or table write. The enables
-of the three port gates are the pins ``in_valid``, ``cmd_valid`` and
-``cfg_valid``, which reach the root's enable without a register.
+The root's enable is the OR of the enables of the 52 leaf gates under it,
+and nothing else. A leaf gate's latch stays transparent while the root
+holds its clock low and closes at the same rising edge as before. Every
+gated clock therefore keeps the edges that it would have on the clock pin,
+and no enable has to open ahead of its beat, command or table write. Every
+port group is captured on the ungated branch, so that the top matches one
+insertion delay per port, and no port pin reaches the root's enable, which
+is due earlier in the cycle than the port registers' data. The gates behind
+the ports open on the registered valids.
 
 The root gate reduces the idle power. In the idle power run of release
 1.0 (``make idle-power`` on ``bank-route-14`` and ``top-route-25``), each
@@ -425,25 +432,26 @@ bank drew 0.5345 mW in idle. Of this, 0.5232 mW was taken by the clock
 tree, which runs from the bank's clock pin through 41 buffers to 61 sinks
 (the 55 leaf gates and the 6 ungated registers), and 8.7 uW by the
 registers. The eight banks gave 4.28 mW of the 9.15 mW idle, which was
-13.6% of the workload's. With the root gate closed, the bank's tree beyond
-the root stands still.
+13.6% of the workload's. With the root gate closed, only the bank's tree
+up to the root, the three port gates and the six registers toggle.
 
 ``scan_en`` drives the test enable of the root as of every other gate, and
 the root is open throughout shift. The root has no reset term of its own.
-The bank's reset (``rst_q`` low) is part of the enables of the region map
-word gates, the histogram's bin and control gates, the emission control
-gate and the ingress control gate. The root is therefore open in every
-cycle of the bank's reset, and every register with a synchronous reset
-sees the clock. That every leaf enable implies the root's, that no beat,
-command or table write meets a closed gate and that ``scan_en`` opens the
-root are proved on the bank's RTL (``make clock-gate-proof``).
+A leaf gate that is open during the bank's reset opens the root as well,
+so the root changes no register's clock during reset. That every leaf
+enable under the root implies the root's and the root's implies one of
+them, that no beat, command or table write meets a closed port gate and
+that ``scan_en`` opens the root are proved on the bank's RTL (``make
+clock-gate-proof``). A fault that holds the root open changes no register's
+edges and so cannot be seen by the testbench or by scan capture. Only
+the idle power shows it.
 
-With no traffic, only the top's clock tree up to its gates, each bank's
-clock up to its root gate and the six ungated registers of each bank
-toggle. The idle limit compares the standard-cell power of the idle run,
-clock trees included and macros left out, with the standard-cell power of
-the sustained workload, each summed over the top and all eight banks. The
-ratio must be at most 15%.
+With no traffic, the top's clock tree up to its gates and its ungated
+registers, and in each bank the clock up to the root gate, the port gates
+and the six ungated registers toggle. The idle limit compares the
+standard-cell power of the idle run, clock trees included and macros left
+out, with the standard-cell power of the sustained workload, each summed
+over the top and all eight banks. The ratio must be at most 15%.
 
 4 Floorplan
 ===========

@@ -12,14 +12,14 @@ CLOCK_GATE_SOURCES := $(BANK_RTL) sim/fakeram_256x64.v sim/fakeram7_128x64.v tes
 
 # Failing cases as name:file. Each is the bank with one line of the file
 # changed by the case's sed script, and its proof runs under the case's name.
-CLOCK_GATE_CASES := without_cfg_valid:llr_bank.v without_table_low_write:bank_config.v \
-                    without_root_scan:llr_bank.v
+CLOCK_GATE_CASES := in_gate_under_root:llr_bank.v without_table_low_write:bank_config.v \
+                    without_root_scan:llr_bank.v with_hold_term:llr_bank.v
 
 # Tasks as job:task, run as the mutant proofs are: an exit of 0 is a proof,
 # 2 a trace, and any other an error or a time-out
 CLOCK_GATE_PROOFS := root_gate:leaves root_gate:ports
-CLOCK_GATE_BAD    := without_cfg_valid:leaves without_cfg_valid:ports without_table_low_write:leaves \
-                     without_root_scan:ports
+CLOCK_GATE_BAD    := in_gate_under_root:ports without_table_low_write:leaves without_root_scan:ports \
+                     with_hold_term:leaves
 
 clock-gate-proof:
 	rm -rf $(CLOCK_GATE_WORK)/proofs && mkdir -p $(CLOCK_GATE_WORK)/proofs/root_gate

@@ -71,7 +71,7 @@ module llr_bank #(
   end
 
   clock_gate u_in_gate (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (in_valid),
     .test_enable (scan_en),
     .gated_clk   (in_clk)
@@ -85,7 +85,7 @@ module llr_bank #(
   end
 
   clock_gate u_cmd_gate (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (cmd_valid),
     .test_enable (scan_en),
     .gated_clk   (cmd_clk)
@@ -99,7 +99,7 @@ module llr_bank #(
   end
 
   clock_gate u_cfg_gate (
-    .clk         (root_clk),
+    .clk         (clk),
     .enable      (cfg_valid),
     .test_enable (scan_en),
     .gated_clk   (cfg_clk)
@@ -333,13 +333,16 @@ module llr_bank #(
   // Root clock gate
   // --------------------------------------------------------------------------
 
-  // Every leaf gate of the bank hangs on root_clk, and the root opens when
-  // any of them does. A leaf's latch stays transparent while the root holds
-  // its clock low, and each gated clock therefore keeps exactly its edges.
-  // The six ungated registers stay on clk.
+  // Every leaf gate of the bank but the three port gates hangs on root_clk,
+  // and the root opens when any of them does. A leaf's latch stays
+  // transparent while the root holds its clock low, and each gated clock
+  // therefore keeps exactly its edges. The port gates and the six ungated
+  // registers stay on clk, so that no port pin reaches the root's enable,
+  // which is due earlier than the port registers' data. The gates behind
+  // the ports open on the registered valids.
   wire root_enable;
 
-  assign root_enable = in_valid | cmd_valid | cfg_valid | plane_load | region_load | output_load
+  assign root_enable = plane_load | region_load | output_load
                      | emit_clock_enable | ingress_clock_enable | (|plane_clock_enable)
                      | config_clock_enable | histogram_clock_enable;
 

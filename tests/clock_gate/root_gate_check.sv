@@ -21,7 +21,7 @@ module root_gate_check (
   input wire        scan_en
 );
 
-  localparam LEAVES = 55;
+  localparam LEAVES = 52;
 
   // --------------------------------------------------------------------------
   // Clock and inputs
@@ -98,6 +98,11 @@ module root_gate_check (
       end
     end
   endgenerate
+
+  // And the root opens for nothing else
+  always @($global_clock) begin
+    assert (!root_enable || |leaf_enable);
+  end
 `endif
 
   // Port transfers and scan at each rising edge. The inputs held since the

@@ -1,5 +1,5 @@
 # ==============================================================================
-# without_cfg_valid.sed - llr_bank with cfg_valid left out of the root enable
+# with_hold_term.sed - llr_bank with the emission hold added to the root enable
 # ==============================================================================
 
-/assign root_enable = /s/ | cfg_valid | / | /
+/assign root_enable = /s/plane_load | /plane_load | hold_q | /
