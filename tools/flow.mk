@@ -145,8 +145,10 @@ endef
 # ------------------------------------------------------------------------------
 
 # The bank's tree builder would spend skew on timing without a bound. 20 ps
-# keeps the port registers within 12 ps of the mean arrival.
-BANK_CTS_SETTINGS := CTS_ARGS='-max_skew 20'
+# keeps the port registers within 12 ps of the mean arrival. It builds
+# behind the root clock gate alone; the pin drives the root and the ungated
+# branch directly (flow/llr_bank/clock_tree.tcl).
+BANK_CTS_SETTINGS := CTS_ARGS='-max_skew 20 -clk_nets clock_root_net'
 
 # The top's tree is bounded the same way and covers the top's registers and
 # gates alone; clusters of up to 64 sinks within 60 um took a level off it.
@@ -169,6 +171,7 @@ eco_settings = ECO_DB=$(6) ECO_OUT=$(7) ECO_SDC=$(3) ECO_REPORTS=$(2)/eco \
 	ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_DONT_USE='$(DONT_USE)' \
 	ECO_SETUP_MARGIN=$(call config_value,$(1),ECO_SETUP_MARGIN) \
 	ECO_HOLD_MARGIN=$(call config_value,$(1),ECO_HOLD_MARGIN) \
+	HOLD_CELLS='$(call config_value,$(1),HOLD_CELLS)' \
 	MIN_ROUTING_LAYER=$(call config_value,$(1),MIN_ROUTING_LAYER) \
 	MAX_ROUTING_LAYER=$(call config_value,$(1),MAX_ROUTING_LAYER) \
 	FILL_CELLS='$(foreach vt,$(4),$(addsuffix $(call vt_tag,$(vt)),$(FILL_MASTERS)))'
@@ -189,7 +192,7 @@ endef
 define routed_repair
 	mkdir -p $(2)/eco
 	$(call eco_settings,$(1),$(2),$(3),$(4),$(5),$(6),$(7)) \
-	ECO_ROUNDS=$(call config_value,$(1),ECO_ROUNDS) HOLD_CELLS='$(call config_value,$(1),HOLD_CELLS)' \
+	ECO_ROUNDS=$(call config_value,$(1),ECO_ROUNDS) \
 	$(PNR) tools/routed_repair.tcl > $(2)/eco/eco.log 2>&1 || { tail -30 $(2)/eco/eco.log; exit 1; }
 	grep -E 'FLW-096[0-2]|RCX-091[0-2]' $(2)/eco/eco.log
 endef
