@@ -29,101 +29,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# A square with more registers than one gate drives alone is halved across
-# its longer side until each part is small enough
-set fanout $::env(CLOCK_GATE_FANOUT)
-
-proc pin_centre {iterm} {
-    set box [[$iterm getInst] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc halve {members fanout} {
-    if {[llength $members] <= $fanout} {
-        return [list $members]
-    }
-    set xs [lmap iterm $members { lindex [pin_centre $iterm] 0 }]
-    set ys [lmap iterm $members { lindex [pin_centre $iterm] 1 }]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set keyed [lmap iterm $members { list [lindex [pin_centre $iterm] $axis] $iterm }]
-    set sorted [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [halve [lrange $sorted 0 [expr {$half - 1}]] $fanout] [halve [lrange $sorted $half end] $fanout]]
-}
-
-proc split_groups {squares fanout} {
-    set groups {}
-    dict for {key members} $squares {
-        set part 0
-        foreach group [halve $members $fanout] {
-            dict set groups [concat $key $part] $group
-            incr part
-        }
-    }
-    return $groups
-}
+source $::env(FLOW_COMMON)/gate_copies.tcl
 
 set copies 0
 set moved  0
 foreach gate $gates {
-    set name   [$gate getName]
-    set output [[$gate findITerm GCLK] getNet]
-    if {$output eq "NULL"} {
-        continue
-    }
-
-    # Registers by square
-    set squares {}
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] eq $gate} {
-            continue
-        }
-        set box [[$iterm getInst] getBBox]
-        set key [list [expr {[$box xMin] / $reach}] [expr {[$box yMin] / $reach}]]
-        dict lappend squares $key $iterm
-    }
-    set squares [split_groups $squares $fanout]
-    if {[dict size $squares] < 2} {
-        continue
-    }
-
-    # The largest square keeps the gate, each other gets a copy
-    set sizes {}
-    dict for {key members} $squares {
-        lappend sizes [list [llength $members] $key]
-    }
-    set index 0
-    foreach entry [lrange [lsort -integer -decreasing -index 0 $sizes] 1 end] {
-        set key [lindex $entry 1]
-        incr index
-        set copy [odb::dbInst_create $block $gate_master "${name}_copy$index"]
-        foreach pin {CLK ENA SE} {
-            set net [[$gate findITerm $pin] getNet]
-            if {$net ne "NULL"} {
-                [$copy findITerm $pin] connect $net
-            }
-        }
-        set net [odb::dbNet_create $block "[$output getName]_copy$index"]
-        $net setSigType CLOCK
-        [$copy findITerm GCLK] connect $net
-
-        set sum_x 0
-        set sum_y 0
-        foreach iterm [dict get $squares $key] {
-            $iterm disconnect
-            $iterm connect $net
-            set box [[$iterm getInst] getBBox]
-            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-            incr moved
-        }
-        set count [llength [dict get $squares $key]]
-        $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-        $copy setPlacementStatus PLACED
-        incr copies
-    }
+    lassign [gate_copies $gate $gate_master $reach $::env(CLOCK_GATE_FANOUT)] gate_copies_added gate_registers_moved
+    incr copies $gate_copies_added
+    incr moved $gate_registers_moved
 }
 
 utl::info FLW 970 "Clock gates: [llength $gates] gates, $copies copies added, $moved registers moved to a copy"

@@ -59,21 +59,43 @@ set memory_gates [lmap pin $memory_clock_pins {
                                               -filter "direction == output"]]
 }]
 
+# The root gate stands at the clock pin, so that the port's driver reaches
+# it without a buffer and the tree is built behind it
+set ::root_gate u_root_gate.u_icg
+
+# Behind the root gate the copies cost no idle power, so each register gate
+# is also copied for every CLOCK_GATE_FANOUT registers within
+# CLOCK_GATE_REACH. The root's tree is built alone (tools/flow.mk), and a
+# gate with more registers than it drives without buffers gave slews of
+# 670 ps there (bank-route-18).
+source $::env(FLOW_COMMON)/gate_copies.tcl
+set reach [expr {round($::env(CLOCK_GATE_REACH) * [$block getDbUnitsPerMicron])}]
+
 set register_gates 0
+set copies 0
 foreach gate_cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
     set name [get_full_name $gate_cell]
     if {$name in $memory_gates} {
         continue
     }
-    set gate   [$block findInst $name]
+    set gate [$block findInst $name]
+    if {$name ne $::root_gate} {
+        incr copies [lindex [gate_copies $gate [$db findMaster $large_gate] $reach $::env(CLOCK_GATE_FANOUT)] 0]
+    }
     set output [[$gate findITerm GCLK] getNet]
     set loads  [lsearch -all -inline -not -exact [$output getITerms] [$gate findITerm GCLK]]
     set master [expr {[llength $loads] <= $small_group ? $small_gate : $large_gate}]
     $gate swapMaster [$db findMaster $master]
-    place_at_center $gate $loads
+    if {$name eq $::root_gate} {
+        set pin_box [[$block findBTerm clk] getBBox]
+        $gate setLocation [$pin_box xMin] [$pin_box yMax]
+        $gate setPlacementStatus PLACED
+    } else {
+        place_at_center $gate $loads
+    }
     incr register_gates
 }
-utl::info FLW 990 "Clock gates: $register_gates gates placed at their registers"
+utl::info FLW 990 "Clock gates: $register_gates gates placed at their registers, $copies copies added"
 
 # ------------------------------------------------------------------------------
 # Memories
@@ -96,6 +118,40 @@ foreach name $memory_gates pin $memory_clock_pins {
     place_at_center $gate [list $macro_pin]
     [$gate findITerm CLK] disconnect
 }
+
+# ------------------------------------------------------------------------------
+# Root and ungated branch
+# ------------------------------------------------------------------------------
+
+# The tree builder put two buffers ahead of the root gate, some 95 ps at SS.
+# The pin therefore drives the root gate and one buffer for the port gates
+# and the six ungated registers, the builder builds behind the root alone
+# (clock_root_net, tools/flow.mk), and the small branch is balanced against
+# it afterwards (post_cts.tcl).
+set root_output [[[$block findInst $::root_gate] findITerm GCLK] getNet]
+set root_net    [odb::dbNet_create $block clock_root_net]
+$root_net setSigType CLOCK
+foreach iterm [$root_output getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+}
+odb::dbNet_destroy $root_output
+
+set clock_net [[$block findBTerm clk] getNet]
+set pin_box   [[$block findBTerm clk] getBBox]
+set ungated   [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] clock_ungated]
+set ungated_net [odb::dbNet_create $block clock_ungated_net]
+$ungated_net setSigType CLOCK
+[$ungated findITerm Y] connect $ungated_net
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne $::root_gate} {
+        $iterm disconnect
+        $iterm connect $ungated_net
+    }
+}
+[$ungated findITerm A] connect $clock_net
+$ungated setLocation [$pin_box xMin] [$pin_box yMax]
+$ungated setPlacementStatus PLACED
 
 global_connect
 detailed_placement

@@ -100,6 +100,20 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON)/scan_stitch.tcl
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 15
 export SKIP_CTS_REPAIR_TIMING = 1
+# Gate copies of at most 32 registers within 20 um; copies of 16 took 0.55 mW
+# more from each bank in the workload (bank-route-17)
+export CLOCK_GATE_REACH       = 20
+export CLOCK_GATE_FANOUT      = 32
+export CLOCK_DELAY_CELL       = BUFx2_ASAP7_75t_L
+export CLOCK_BALANCE_ROUNDS   = 20
+export CLOCK_BALANCE_TOLERANCE = 8
+# The ungated branch is balanced at SS. Its delay cells and the root's tree
+# scale differently between the corners, so at FF it comes some 30 ps ahead
+# of the root's registers, which suits the port inputs' hold. At 15 ps late
+# at SS the ECO could not mend the hold of in_data under its minimum budget
+# of -20 ps without breaking setup (bank-route-16).
+export CLOCK_UNGATED_TARGET   = 0
+export HOLD_CELLS             = HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export PRE_CTS_TCL            = $(FLOW_LEVEL)/clock_tree.tcl
 export POST_CTS_TCL           = $(FLOW_LEVEL)/post_cts.tcl
 

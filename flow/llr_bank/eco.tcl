@@ -18,6 +18,7 @@ set_propagated_clock [all_clocks]
 source $::env(ECO_RC)
 read_spef $::env(ECO_SPEF)
 set_dont_use $::env(ECO_DONT_USE)
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 
 set reports $::env(ECO_REPORTS)
 set setup_margin $::env(ECO_SETUP_MARGIN)

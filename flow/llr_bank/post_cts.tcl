@@ -77,14 +77,33 @@ set branch_reach 45.0
 # before a memory's aim is tried, and the memory keeps the one that brings
 # its clock pin nearest to the aim at SS. The root is the earliest tap, so
 # the memories farthest from it end short of the aim.
+# The memory gates stay under the root gate, so a tap must lie behind it.
+proc behind_root {net} {
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {[$inst getName] eq $::root_gate} {
+            return 1
+        }
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+
 set taps {}
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
-    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![behind_root $net]} {
         continue
     }
     set cell [get_cells [[$driver getInst] getName]]
-    if {![string match BUF* [get_property $cell ref_name]]} {
+    if {![string match BUF* [get_property $cell ref_name]] && [$driver getInst] ne [$block findInst $::root_gate]} {
         continue
     }
     set arrival [clock_arrival [get_pins -of_objects $cell -filter "direction == output"] slow]
@@ -138,6 +157,54 @@ foreach gate_name $::memory_gates {
                            [expr {[mean_clock_arrival clk fast] - [clock_arrival $macro_pin fast]}]]
 }
 
+# ------------------------------------------------------------------------------
+# Ungated branch
+# ------------------------------------------------------------------------------
+
+# Delay cells ahead of the ungated branch bring its registers, those behind
+# the port gates among them, to the mean arrival of the root's registers at
+# SS plus CLOCK_UNGATED_TARGET, within the tolerance
+proc branch_means {} {
+    set ungated {}
+    set gated {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        set arrival [clock_arrival $pin slow]
+        set net [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]
+        set driver [[$net getFirstOutput] getInst]
+        set upstream [[$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]] getNet]
+        if {[$net getName] eq "clock_ungated_net" || [$upstream getName] eq "clock_ungated_net"} {
+            lappend ungated $arrival
+        } else {
+            lappend gated $arrival
+        }
+    }
+    return [list [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}] \
+                 [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}] [llength $ungated]]
+}
+
+set added 0
+for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
+    lassign [branch_means] ungated gated count
+    utl::info FLW 993 [format "Ungated branch round %d: %d registers at %.1f ps, the root's at %.1f ps" \
+                           $round $count $ungated $gated]
+    if {$ungated >= $gated + $::env(CLOCK_UNGATED_TARGET) - $::env(CLOCK_BALANCE_TOLERANCE)} {
+        break
+    }
+    set input [$block findITerm clock_ungated/A]
+    set place [[$input getInst] getLocation]
+    set units [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins [list [get_pins clock_ungated/A]] \
+        -location [list [expr {[lindex $place 0] / double($units)}] [expr {[lindex $place 1] / double($units)}]] \
+        -buffer_name clock_delay -net_name clock_delay
+    incr added
+    detailed_placement
+    estimate_parasitics -placement
+}
+utl::info FLW 994 "Ungated branch: $added delay cells added"
+
 # The port delays follow the finished tree
 read_sdc $::env(LEVEL_SDC)
 source $::env(FLOW_COMMON)/scan_reorder.tcl
@@ -147,6 +214,8 @@ estimate_parasitics -placement
 # Timing repair
 # ------------------------------------------------------------------------------
 
+# Hold is mended with the kit's delay cells, as at the top
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing_helper
 detailed_placement
 
