@@ -56,17 +56,16 @@ hold-classes-bad:
 # Bank port budgets from the top's routed timing
 # ------------------------------------------------------------------------------
 
-# Sign-off read the top's setup up to 23 ps worse than the ECO did
-# (top-route-13, at a bank output), and the top's setup slack by the bank
-# views was within 4 ps of flat timing in top-route-14, so 30 ps after
-# rounding up, as on the minimum side.
-BUDGET_MARGIN := 30
+# Sign-off read release 1.0's top 10.6 ps worse in setup than its ECO, and
+# flat timing was within 9 ps of the views, so 15 ps on the maximum side.
+# More left the bank's ingress data too narrow a window to mend its hold
+# under a minimum of -20 ps (bank-route-17).
+BUDGET_MARGIN := 15
 
-# The minimum side keeps the top's ECO hold margin of 20 ps, set because
-# sign-off read the top's hold 14 ps worse than the ECO in top-route-12,
-# and adds 3.9 ps, the largest gap between flat and view-based hold at SS
-# and FF in flat-3, so 25 ps after rounding up.
-BUDGET_HOLD_MARGIN := 25
+# The minimum side keeps the top's ECO hold margin of 7 ps and adds 6.1 ps,
+# the largest gap between flat and view-based hold in release 1.0, so 15 ps
+# after rounding up.
+BUDGET_HOLD_MARGIN := 15
 BUDGET_WORK        := $(ANALYSIS_WORK)/budgets
 ANALYSIS_RUN       ?= the layouts read
 

@@ -35,154 +35,154 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chained after placement"
 
-# Port budgets of the partition from the routed timing of top-route-20 with
-# the views of bank-route-12, written by scripts/port_budgets.py (make
+# Port budgets of the partition from the routed timing of top-route-28 with
+# the views of bank-route-17, written by scripts/port_budgets.py (make
 # port-budgets). Every named entry is tighter than the entry for every port.
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.065, 0.405]
-output_ns = [0.000, 0.255]
+input_ns  = [0.060, 0.360]
+output_ns = [0.015, 0.265]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
 [[timing.port]]
 name      = "in_data*"
 modes     = ["func"]
-input_ns  = [0.000, 0.715]
+input_ns  = [-0.005, 0.725]
 
 [[timing.port]]
 name      = "in_plane*"
 modes     = ["func"]
-input_ns  = [0.010, 0.495]
+input_ns  = [0.005, 0.525]
 
 [[timing.port]]
 name      = "in_slot*"
 modes     = ["func"]
-input_ns  = [0.005, 0.405]
+input_ns  = [0.020, 0.580]
 
 [[timing.port]]
 name      = "in_valid"
 modes     = ["func"]
-input_ns  = [0.005, 0.615]
+input_ns  = [0.005, 0.360]
 
 [[timing.port]]
 name      = "in_word*"
 modes     = ["func"]
-input_ns  = [0.005, 0.610]
+input_ns  = [0.005, 0.540]
 
 [[timing.port]]
 name      = "cmd_die*"
 modes     = ["func"]
-input_ns  = [0.050, 0.650]
+input_ns  = [0.045, 0.725]
 
 [[timing.port]]
 name      = "cmd_op"
 modes     = ["func"]
-input_ns  = [0.065, 0.565]
+input_ns  = [0.035, 0.555]
 
 [[timing.port]]
 name      = "cmd_page*"
 modes     = ["func"]
-input_ns  = [0.050, 0.705]
+input_ns  = [0.050, 0.615]
 
 [[timing.port]]
 name      = "cmd_slot*"
 modes     = ["func"]
-input_ns  = [0.040, 0.650]
+input_ns  = [0.040, 0.605]
 
 [[timing.port]]
 name      = "cmd_valid"
 modes     = ["func"]
-input_ns  = [0.035, 0.570]
+input_ns  = [0.030, 0.600]
 
 [[timing.port]]
 name      = "cfg_addr*"
 modes     = ["func"]
-input_ns  = [0.020, 0.710]
+input_ns  = [0.010, 0.675]
 
 [[timing.port]]
 name      = "cfg_data*"
 modes     = ["func"]
-input_ns  = [0.020, 0.730]
+input_ns  = [0.015, 0.685]
 
 [[timing.port]]
 name      = "cfg_valid"
 modes     = ["func"]
-input_ns  = [0.030, 0.585]
+input_ns  = [0.030, 0.615]
 
 [[timing.port]]
 name      = "emit_hold"
 modes     = ["func"]
-input_ns  = [0.035, 0.505]
+input_ns  = [0.060, 0.520]
 
 [[timing.port]]
 name      = "rst_n"
 modes     = ["func"]
-input_ns  = [0.015, 0.465]
+input_ns  = [0.015, 0.390]
 
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [-0.005, 0.560]
+input_ns  = [0.015, 0.525]
 
 [[timing.port]]
 name      = "in_ready"
 modes     = ["func"]
-output_ns = [-0.035, 0.610]
+output_ns = [0.005, 0.435]
 
 [[timing.port]]
 name      = "llr_data*"
 modes     = ["func"]
-output_ns = [-0.095, 0.255]
+output_ns = [-0.120, 0.370]
 
 [[timing.port]]
 name      = "llr_valid"
 modes     = ["func"]
-output_ns = [-0.020, 0.620]
+output_ns = [0.015, 0.650]
 
 [[timing.port]]
 name      = "hist_count*"
 modes     = ["func"]
-output_ns = [-0.075, 0.290]
+output_ns = [-0.090, 0.265]
 
 [[timing.port]]
 name      = "hist_valid"
 modes     = ["func"]
-output_ns = [-0.020, 0.515]
+output_ns = [-0.010, 0.575]
 
 [[timing.port]]
 name      = "slot_full*"
 modes     = ["func"]
-output_ns = [0.000, 0.700]
+output_ns = [-0.015, 0.690]
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [-0.075, 0.455]
+output_ns = [-0.050, 0.445]
 
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.065, 4.000]
-output_ns = [0.000, 4.000]
+input_ns  = [0.060, 4.000]
+output_ns = [0.015, 4.000]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
 [[timing.port]]
 name      = "in_data*"
 modes     = ["shift"]
-input_ns  = [0.000, 4.000]
+input_ns  = [-0.005, 4.000]
 
 [[timing.port]]
 name      = "in_plane*"
 modes     = ["shift"]
-input_ns  = [0.010, 4.000]
+input_ns  = [0.005, 4.000]
 
 [[timing.port]]
 name      = "in_slot*"
 modes     = ["shift"]
-input_ns  = [0.005, 4.000]
+input_ns  = [0.020, 4.000]
 
 [[timing.port]]
 name      = "in_valid"
@@ -197,7 +197,12 @@ input_ns  = [0.005, 4.000]
 [[timing.port]]
 name      = "cmd_die*"
 modes     = ["shift"]
-input_ns  = [0.050, 4.000]
+input_ns  = [0.045, 4.000]
+
+[[timing.port]]
+name      = "cmd_op"
+modes     = ["shift"]
+input_ns  = [0.035, 4.000]
 
 [[timing.port]]
 name      = "cmd_page*"
@@ -212,27 +217,22 @@ input_ns  = [0.040, 4.000]
 [[timing.port]]
 name      = "cmd_valid"
 modes     = ["shift"]
-input_ns  = [0.035, 4.000]
+input_ns  = [0.030, 4.000]
 
 [[timing.port]]
 name      = "cfg_addr*"
 modes     = ["shift"]
-input_ns  = [0.020, 4.000]
+input_ns  = [0.010, 4.000]
 
 [[timing.port]]
 name      = "cfg_data*"
 modes     = ["shift"]
-input_ns  = [0.020, 4.000]
+input_ns  = [0.015, 4.000]
 
 [[timing.port]]
 name      = "cfg_valid"
 modes     = ["shift"]
 input_ns  = [0.030, 4.000]
-
-[[timing.port]]
-name      = "emit_hold"
-modes     = ["shift"]
-input_ns  = [0.035, 4.000]
 
 [[timing.port]]
 name      = "rst_n"
@@ -242,34 +242,34 @@ input_ns  = [0.015, 4.000]
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["shift"]
-input_ns  = [-0.005, 4.000]
+input_ns  = [0.015, 4.000]
 
 [[timing.port]]
 name      = "in_ready"
 modes     = ["shift"]
-output_ns = [-0.035, 4.000]
+output_ns = [0.005, 4.000]
 
 [[timing.port]]
 name      = "llr_data*"
 modes     = ["shift"]
-output_ns = [-0.095, 4.000]
-
-[[timing.port]]
-name      = "llr_valid"
-modes     = ["shift"]
-output_ns = [-0.020, 4.000]
+output_ns = [-0.120, 4.000]
 
 [[timing.port]]
 name      = "hist_count*"
 modes     = ["shift"]
-output_ns = [-0.075, 4.000]
+output_ns = [-0.090, 4.000]
 
 [[timing.port]]
 name      = "hist_valid"
 modes     = ["shift"]
-output_ns = [-0.020, 4.000]
+output_ns = [-0.010, 4.000]
+
+[[timing.port]]
+name      = "slot_full*"
+modes     = ["shift"]
+output_ns = [-0.015, 4.000]
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["shift"]
-output_ns = [-0.075, 4.000]
+output_ns = [-0.050, 4.000]
