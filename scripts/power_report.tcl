@@ -45,21 +45,8 @@ report_power -instances $cells -highest_power_instances 10 -digits 9 -format jso
 # The power of the port's own net is not reported, and a level placed without
 # a tree has nothing else on its clock. The summary then prices that tree by
 # the buffers of a level that has one, per fF of the sinks that they drive.
-proc ungated {buffer} {
-    global gated_of
-    if {[info exists gated_of($buffer)]} {
-        return $gated_of($buffer)
-    }
-    set input [get_pins -of_objects [get_cells $buffer] -filter direction==input]
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter direction==output]
-    if {$driver eq ""} {
-        set result 1
-    } else {
-        set cell [get_full_name [get_cells -of_objects $driver]]
-        set result [expr {[string match clkbuf_* $cell] ? [ungated $cell] : 0}]
-    }
-    set gated_of($buffer) $result
-    return $result
+proc is_buffer {cell} {
+    return [string match BUF* [get_property $cell ref_name]]
 }
 
 proc sink_capacitance {net} {
@@ -67,7 +54,7 @@ proc sink_capacitance {net} {
     set count 0
     foreach pin [get_pins -quiet -of_objects $net -filter direction==input] {
         set cell [get_cells -of_objects $pin]
-        if {[string match clkbuf_* [get_full_name $cell]]} {
+        if {[is_buffer $cell]} {
             continue
         }
         set master [get_property $cell ref_name]
@@ -78,14 +65,24 @@ proc sink_capacitance {net} {
     return [list $count $total]
 }
 
+# The buffers that the clock port reaches through buffers alone
 set buffers {}
 set sink_nets [list [get_nets clk]]
-foreach buffer [get_cells -quiet clkbuf_*] {
-    set name [get_full_name $buffer]
-    if {[ungated $name]} {
-        lappend buffers $buffer
-        lappend sink_nets [get_nets -of_objects [get_pins -of_objects $buffer -filter direction==output]]
+set frontier [get_nets clk]
+while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+        foreach pin [get_pins -quiet -of_objects $net -filter direction==input] {
+            set cell [get_cells -of_objects $pin]
+            if {[is_buffer $cell]} {
+                lappend buffers $cell
+                set output [get_nets -of_objects [get_pins -of_objects $cell -filter direction==output]]
+                lappend sink_nets $output
+                lappend next $output
+            }
+        }
     }
+    set frontier $next
 }
 set sinks 0
 set capacitance 0.0
