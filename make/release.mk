@@ -13,7 +13,7 @@ RELEASE_THREADS := 8
 # Sign-off of each level, then the project's own checks on the final layouts
 RELEASE_SIGNOFF := llr_bank charr_llr
 RELEASE_CHECKS  := scan-shift-bank scan-shift-top reset-check-top check-floorplan check-floorplan-top \
-                   vt-share idle-power ir-total flat-timing latency-routed
+                   vt-share idle-power ir-total flat-timing clock-arrival latency-routed hold-classes
 
 # The whole run under a timer, whose wall time and peak memory of the largest
 # process go into the release record
