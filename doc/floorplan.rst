@@ -326,58 +326,74 @@ crossings).
 at the middle of the bank's south edge (38.88 um from its west edge). Each
 bank carries its own tree, built when it is hardened. Clock nets route on M4
 and above at both levels. The figures below are those of the layout flow at
-SS for ``bank-route-14`` and ``top-route-25``.
+SS for ``bank-route-20`` and ``top-route-31``, the layouts of release 1.1,
+and the routed arrivals those of ``make clock-arrival`` on them.
 
 4.1 Bank tree
 -------------
 
-``flow/llr_bank/clock_tree.tcl`` places every clock gate at the centre of
-its registers, sized by their count (``ICGx3`` for up to five registers,
-``ICGx5`` above), and the tree builder builds a tree of low-Vt buffers
-(``BUFx4f`` to ``BUFx24``) under a skew bound of 20 ps, behind the gates
-too. The six memory gates (``ICGx8DC``) stand beside the memories' clock
-pins and are left out of the tree. ``flow/llr_bank/post_cts.tcl`` then
-hangs each of them on the built tree through ``BUFx12f`` buffers every
-45 um, from the tap that brings the memory nearest 50 ps ahead of the mean
-register arrival. The memories' inputs then need no hold buffers, and the
-130 ps of setup slack into them covers the lead. Copies of each gate for
-every ten registers, tried in ``bank-route-13``, ended the tree at the
-copies but kept the clock running to 350 gates in idle, which raised the
-idle power over its limit (``runs/clock-tree-first.rst``).
+The bank's leaf clock gates hang on one root gate (CHARR-LLR Design
+Specification, section 3.6). ``flow/llr_bank/clock_tree.tcl`` places the
+root gate at the clock pin, so that the pin drives it and one ``BUFx12f``
+for the ungated branch (the three port gates and six registers) and
+nothing else. Every other register gate stands at the centre of its
+registers (``ICGx3`` for up to five, ``ICGx5`` above) and is copied for
+every 32 registers within 20 um (129 copies), so that the tree ends at the
+copies. The tree builder builds the root's tree alone, of low-Vt buffers
+under a skew bound of 20 ps, and reports 188.3 to 210.6 ps behind the
+root. ``flow/llr_bank/post_cts.tcl`` then hangs each memory gate
+(``ICGx8DC``) on a tap behind the root through ``BUFx12f`` buffers, aimed
+50 ps ahead of the mean register arrival, and puts ``BUFx2`` delay cells
+ahead of the ungated branch until its registers meet the root's on the mean
+at SS (nine cells). At FF the branch comes some 30 ps earlier, which suits
+the port inputs' hold.
 
-The builder reports a latency of 203.8 to 219.4 ps at SS and a skew of
-15.5 ps. The tree stage added 698 hold buffers and global routing 305,
-against 1,630 and 116 in ``bank-route-8``. Most of them stand at the
-outputs whose minimum port budgets are negative (section 5).
+When the builder built the whole tree, it put two buffers ahead of the root
+(some 95 ps at SS, ``bank-route-15``). Copies of every 16 registers took
+0.55 mW more from each bank in the workload (``bank-route-17``), and no
+copies at all left gates of up to 416 registers with slews of 670 ps behind
+the root (``bank-route-18``).
 
 4.2 Top tree
 ------------
 
-``flow/charr_llr/clock_tree.tcl`` copies each of the top's 138 clock gates
-for every 40 um square that holds its registers (317 copies), and takes the
-eight bank clock pins off the clock net. The tree builder then grows its
-tree from the west pin over the top's registers and gates alone, with
-clusters of at most 64 sinks within 60 um and a skew bound of 40 ps. It
-reports 477.2 to 536.5 ps at SS.
+``flow/charr_llr/clock_gates.tcl`` gives each of the top's 138 clock gates
+the cell ``ICGx5`` and copies it for every 20 um square that holds its
+registers, and halves a square until each part has at most 16 registers
+(971 copies). Each copy then drives its registers without a buffer, where
+the gates of release 1.0 (``ICGx1``, 40 um squares) had up to five levels
+of buffers behind them, and the builder balanced the whole tree to those.
+``flow/charr_llr/clock_tree.tcl`` takes the eight bank clock pins off the
+clock net, and the tree builder grows its tree from the west pin over the
+top's registers and gates alone, with clusters of at most 64 sinks within
+60 um and a skew bound of 40 ps. It reports 428.5 to 462.4 ps at SS, with
+546 buffers.
 
 ``flow/charr_llr/clock_banks.tcl`` builds the banks' trunk. A ``BUFx16f``
 at the west pin drives a ``BUFx16f`` at the middle of the channel between
-the two bank rows, which drives one ``BUFx12f`` over each bank column, at
-the x of the column's clock pins. Each column buffer clocks the upper bank
-beside it and the lower bank through a wire over the upper one, which the
-router takes on M6 and M7 above the bank's own layers.
+the two bank rows, which drives one ``BUFx12f`` over each bank column.
+Each column buffer drives one ``BUFx12f`` per bank, placed just below the
+bank's clock pin, so that the lower bank's pin sees a sharp edge after the
+wire over the upper bank, which the router takes on M6 and M7.
 
 A bank's registers are clocked the insertion delay of its view after its
-clock pin. ``flow/charr_llr/clock_balance.tcl`` puts ``BUFx2`` delay cells
-ahead of the branch that arrives first until the mean clock of the banks'
-registers (pin arrival plus the view's insertion delay at the pin's slew)
-and of the top's registers are within 8 ps at SS. In ``top-route-25`` four
-cells went ahead of the bank trunk, and the top's registers are clocked at
-534.8 ps on the mean, the banks' at 535.3 ps.
+clock pin. ``flow/charr_llr/clock_balance.tcl`` first delays the top's tree
+until no bank is later than its aim, then delays each early bank ahead of
+its own driver. Each bank aims 19 ps ahead of the top's registers at the
+tree stage, within 10 ps, since routed every bank came 9 to 26 ps later
+against the top than the estimate had it. In ``top-route-31`` the lower
+banks came first (466 to 540 ps against the top's 478 ps), the top took
+the first cells and each bank its own, 16 in all. Routed, the top's
+registers are clocked at 469.0 ps on the mean at SS, and every bank's within
+25 ps of them (``make clock-arrival``; ``runs/clock-power-first.rst``).
 
-The aim of a mean latency under 400 ps at the top is not met. The builder's
-tree takes ten levels from the west pin, and the port's driving cell
-(``BUFx2``, as the constraints give every input) some 40 ps ahead of it.
+The aim of 400 ps at the top is not met. Three trees were built and routed
+for it: the builder's on the copies above, the builder's with strong cells
+alone (443.7 ps), and a designed tree rooted at the pin with four branches
+a level and repeaters on long wires (436.5 ps, with skew of 290 ps across
+the die and setup missed by 4 ps). The builder's comes to some 411 ps on
+its own, and the banks, whose pins lie at their south edges up to 504 um
+of wire from the west pin, set the rest.
 
 4.3 Scan order by clock leaf
 ----------------------------
@@ -394,43 +410,44 @@ of both levels' hold buffers (``runs/clock-tree-first.rst``).
 ===================
 
 Every bank port is a register with no logic between the pin and the
-flip-flop, so a crossing between the levels splits into a part in the top
+flip-flop, on the bank's ungated clock branch, so a crossing between the levels splits into a part in the top
 and a part in the bank. ``make port-budgets`` reads the top's routed
 database with its extracted parasitics and the bank's views, and gives for
 every bank pin and each of the eight placements the top's latest and
 earliest arrival (inputs), or its required times (outputs), counted from
 the bank's reference register as the bank's constraints count port delays.
-The worst placement of each bus sets its budget. The maximum takes 30 ps
-of margin at SS and is rounded up to 5 ps, and the minimum takes 25 ps at
+The worst placement of each bus sets its budget. The maximum takes 15 ps
+of margin at SS and is rounded up to 5 ps, and the minimum takes 15 ps at
 the lower of SS and FF and is rounded down. The budgets in force come from
-``top-route-20`` with the views of ``bank-route-12`` and are listed below.
+``top-route-28`` with the views of ``bank-route-17`` and are listed below
+(``runs/clock-power-first.rst``, section 5).
 
 =============== ================ ==== ========= =========
 Group           Bus              Dir  Max (ps)  Min (ps)
 =============== ================ ==== ========= =========
-Ingress         ``in_data``      in   715       0
-Ingress         ``in_plane``     in   495       10
-Ingress         ``in_slot``      in   405       5
-Ingress         ``in_valid``     in   615       5
-Ingress         ``in_word``      in   610       5
-Commands        ``cmd_die``      in   650       50
-Commands        ``cmd_op``       in   565       65
-Commands        ``cmd_page``     in   705       50
-Commands        ``cmd_slot``     in   650       40
-Commands        ``cmd_valid``    in   570       35
-Configuration   ``cfg_addr``     in   710       20
-Configuration   ``cfg_data``     in   730       20
-Configuration   ``cfg_valid``    in   585       30
-Emission hold   ``emit_hold``    in   505       35
-Reset           ``rst_n``        in   465       15
-Scan            ``scan_in``      in   560       -5
-Ingress         ``in_ready``     out  610       -35
-LLR words       ``llr_data``     out  255       -95
-LLR words       ``llr_valid``    out  620       -20
-Histogram       ``hist_count``   out  290       -75
-Histogram       ``hist_valid``   out  515       -20
-Slot status     ``slot_full``    out  700       0
-Scan            ``scan_out``     out  455       -75
+Ingress         ``in_data``      in   725       -5
+Ingress         ``in_plane``     in   525       5
+Ingress         ``in_slot``      in   580       20
+Ingress         ``in_valid``     in   360       5
+Ingress         ``in_word``      in   540       5
+Commands        ``cmd_die``      in   725       45
+Commands        ``cmd_op``       in   555       35
+Commands        ``cmd_page``     in   615       50
+Commands        ``cmd_slot``     in   605       40
+Commands        ``cmd_valid``    in   600       30
+Configuration   ``cfg_addr``     in   675       10
+Configuration   ``cfg_data``     in   685       15
+Configuration   ``cfg_valid``    in   615       30
+Emission hold   ``emit_hold``    in   520       60
+Reset           ``rst_n``        in   390       15
+Scan            ``scan_in``      in   525       15
+Ingress         ``in_ready``     out  435       5
+LLR words       ``llr_data``     out  370       -120
+LLR words       ``llr_valid``    out  650       15
+Histogram       ``hist_count``   out  265       -90
+Histogram       ``hist_valid``   out  575       -10
+Slot status     ``slot_full``    out  690       -15
+Scan            ``scan_out``     out  445       -50
 =============== ================ ==== ========= =========
 
 The same figures stand in ``constraints/llr_bank.budgets.sdc`` and in the

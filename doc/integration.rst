@@ -73,8 +73,10 @@ the block at SS), which ``constraints/charr_llr.func.sdc`` gives. The
 block's own use of the rest is signed off.
 
 The bank's pins and their budgets are internal to the block. They are
-derived from the top's routed timing and listed in the CHARR-LLR Floorplan
-Note, section 5.
+derived from the top's routed timing (release 1.1: ``top-route-28`` with
+the views of ``bank-route-17``, margins of 15 ps on both sides) and listed
+in the CHARR-LLR Floorplan Note, section 5. Flat timing of both levels
+judges the crossings as built.
 
 3 Clock and reset
 =================
@@ -83,10 +85,14 @@ The block has one clock, ``clk``, at 1.0625 GHz (941 ps) in ``func`` and
 100 MHz (10 ns) in ``shift``. It enters at the middle of the west edge.
 There is no other clock domain and no clock crossing. The constraints and
 the sign-off configuration assume a ``BUFx2_ASAP7_75t_R`` driving ``clk``.
-The block's registers are clocked 489 ps after the edge at the pin at SS,
-370 ps at TT and 312 ps at FF, for a sharp edge (the insertion delay of the
-block's Liberty from ``top-route-25``, which grows with the input slew), and
-the chip's tree must balance against it.
+The block's registers are clocked 485 ps after the edge at the pin at SS,
+367 ps at TT and 310 ps at FF, for a sharp edge (the insertion delay of the
+block's Liberty of release 1.1, ``top-route-31``, which grows with the
+input slew), and the chip's tree must balance against it. On the mean over
+every register, flat at SS, the top's registers are clocked at 469.0 ps and
+each bank's within 25 ps of them (``make clock-arrival``). Inside each
+bank a root clock gate stops the bank's tree while the bank has no work
+(CHARR-LLR Design Specification, section 3.6).
 
 ``rst_n`` is asynchronous and active low, and may fall and rise at any
 time. It is synchronized in two stages inside the block, and every
@@ -192,4 +198,8 @@ check counts V0.S.1 among the rule classes that stock blocks break too
 sampled windows held 43 such markers in the bank (36 of 120 windows) and
 418 in the top (272 of 1,360 windows), all inside clock gate cells, and a
 second draw of the windows (``--seed 2``) gave 46 and 446. Outside the
-clock gates the release has no marker of this rule.
+clock gates release 1.0 had no marker of this rule. Release 1.1 copies its
+clock gates next to their registers (CHARR-LLR Floorplan Note, section 4),
+and sign-off's windows of its layouts hold 147 V0.S.1 markers in the bank
+and 1,051 in the top; these were counted, not located, and the chip team
+should expect a like number per clock gate across the block.

@@ -42,17 +42,17 @@ logic that is shared. Each bank holds one eighth of every slot. The sizes of
 the two levels are listed below. The synthesized counts are in RVT and LVT
 cells, without the scan cells and buffers that layout adds, and the placed
 counts are those of the routed layouts that were signed off
-(``bank-route-14`` and ``top-route-25``, release 1.0), with the tree,
+(``bank-route-20`` and ``top-route-31``, release 1.1), with the tree,
 repair and hold buffers and without fill.
 
 ================ ====== ========== =========== ========= ========= =========
 Level            Copies Estimate   Synthesized Placed    Ceiling   Run
 ================ ====== ========== =========== ========= ========= =========
-``charr_llr``    1      17,000     26,900      45,204    34,000    top-route
-                                                                   -25
-``llr_bank``     8      24,000     10,657      12,673    48,000    bank-route
-                                                                   -14
-Total                   209,000    112,156     146,588
+``charr_llr``    1      17,000     26,970      39,068    34,000    top-route
+                                                                   -31
+``llr_bank``     8      24,000     10,643      12,381    48,000    bank-route
+                                                                   -20
+Total                   209,000    112,114     138,116
 ================ ====== ========== =========== ========= ========= =========
 
 Each bank also holds five ``fakeram_256x64`` and one ``fakeram7_128x64``,

@@ -71,6 +71,31 @@ release-1.0          llr_bank sign-off     +4.9      0           +12.8    n/a   
 release-1.0          top      sign-off     +27.6     0           +20.2    n/a      0     n/a
 release-1.0-bars     llr_bank sign-off     +4.9      0           +12.8    n/a      0     n/a
 release-1.0-bars     top      sign-off     +27.6     0           +20.2    n/a      0     n/a
+top-trial-1          top      ECO          +35.5     0           +10.3    n/a      0     n/a
+top-trial-2          top      ECO          +35.4     0           +21.0    n/a      0     n/a
+top-trial-3          top      ECO          +37.4     0           +12.3    n/a      0     n/a
+top-trial-4          top      ECO          +36.8     0           +10.4    2        0     n/a
+top-trial-5          top      ECO          +33.2     0           +9.1     n/a      0     n/a
+top-trial-6          top      ECO          +38.5     0           +10.4    1        0     n/a
+top-trial-7          top      ECO          +33.5     0           +7.9     n/a      0     n/a
+top-trial-8          top      ECO          -3.9      -3.9        +9.7     n/a      0     n/a
+top-trial-9          top      ECO          +1.9      0           +4.9     1        0     n/a
+bank-route-15        llr_bank ECO          +20.4     0           +15.5    n/a      0     n/a
+top-route-26         top      ECO          +21.8     0           +7.0     2        0     n/a
+bank-route-16        llr_bank ECO          +0.1      0           -12.4    n/a      0     n/a
+top-route-27         top      ECO          +33.8     0           +6.8     1        0     n/a
+bank-route-17        llr_bank ECO          +6.8      0           -2.5     n/a      0     n/a
+top-route-28         top      ECO          +34.9     0           +7.4     1        0     n/a
+bank-route-18        llr_bank ECO          +1.4      0           -15.6    n/a      0     n/a
+top-route-29         top      ECO          -38.6     -823.4      +7.2     1        0     n/a
+bank-route-19        llr_bank ECO          +10.1     0           +5.3     n/a      0     n/a
+top-route-30         top      ECO          +35.3     0           +7.6     1        0     n/a
+bank-route-20        llr_bank ECO          +0.3      0           +7.8     n/a      0     n/a
+top-route-31         top      ECO          +33.3     0           +9.5     1        0     n/a
+bank-route-21        llr_bank ECO          +10.2     0           -26.4    n/a      0     n/a
+top-route-32         top      ECO          +34.6     0           +10.0    1        0     n/a
+release-1.1          llr_bank sign-off     +0.5      0           +6.8     n/a      0     n/a
+release-1.1          top      sign-off     +31.8     0           +7.7     n/a      0     n/a
 ==================== ======== ============ ========= =========== ======== ======== ===== ===========
 
 The area is that of the standard cells after placement repair, without taps
@@ -124,3 +149,14 @@ release 1.0 the targets ``make deck-baseline`` and ``make drc-classes``
 were removed, since sign-off's drc check judges the rule classes itself;
 ``deck-baseline-first.rst`` and ``drc-classes-first.rst`` remain as the
 records of what those runs found.
+
+The runs of release 1.1 are recorded in ``clock-power-first.rst`` and
+``release-1.1.rst``. The trials ``top-trial-1`` to ``top-trial-9`` ran on
+the bank of release 1.0 in work trees beside the repository, and their
+rows are the ECO's own readings; ``top-trial-8`` is a designed tree that
+was not kept. The bank rows from ``bank-route-15`` on carry the root clock
+gate. ``bank-route-16``, ``-17``, ``-18`` and ``-21`` ended their ECO with
+hold missed and were not signed off: their causes are in
+``clock-power-first.rst``. ``top-route-29`` ran on ``bank-route-18``. The
+final pair is ``bank-route-20`` and ``top-route-31``, and the rows
+``release-1.1`` are its whole sign-off runs from a clean clone.

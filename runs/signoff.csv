@@ -9,19 +9,19 @@ charr_llr,bench_emit_latency_bank5,8
 charr_llr,bench_emit_latency_bank6,8
 charr_llr,bench_emit_latency_bank7,8
 charr_llr,bench_slot_cycles,288
-charr_llr,cell_area_um2,7017.7
+charr_llr,cell_area_um2,6698.75
 charr_llr,core_area_um2,129778
 charr_llr,die_area_um2,132923
 charr_llr,excepted_endpoints,48
 charr_llr,exceptions,6
-charr_llr,hold_slack_ns,0.020159
+charr_llr,hold_slack_ns,0.007696
 charr_llr,max_delays_ns,0.941
 charr_llr,period_ns,0.941
-charr_llr,power_mw,208.489
-charr_llr,setup_slack_ns,0.027565
-charr_llr,synth_cells,26900
-charr_llr,timed_endpoints,46534
-charr_llr,wire_length_um,726995
+charr_llr,power_mw,209.97
+charr_llr,setup_slack_ns,0.031757
+charr_llr,synth_cells,26970
+charr_llr,timed_endpoints,47842
+charr_llr,wire_length_um,718284
 llr_bank,bench_emit_latency,8
 llr_bank,bench_emit_latency_bank0,8
 llr_bank,bench_emit_latency_bank1,8
@@ -32,15 +32,15 @@ llr_bank,bench_emit_latency_bank5,8
 llr_bank,bench_emit_latency_bank6,8
 llr_bank,bench_emit_latency_bank7,8
 llr_bank,bench_slot_cycles,288
-llr_bank,cell_area_um2,2058.7
+llr_bank,cell_area_um2,2063.62
 llr_bank,core_area_um2,10614.2
 llr_bank,die_area_um2,11085.5
 llr_bank,excepted_endpoints,0
 llr_bank,exceptions,2
-llr_bank,hold_slack_ns,0.012755
+llr_bank,hold_slack_ns,0.006836
 llr_bank,period_ns,0.941
-llr_bank,power_mw,23.7642
-llr_bank,setup_slack_ns,0.004891
-llr_bank,synth_cells,10657
-llr_bank,timed_endpoints,11097
-llr_bank,wire_length_um,105722
+llr_bank,power_mw,23.8022
+llr_bank,setup_slack_ns,0.000464
+llr_bank,synth_cells,10643
+llr_bank,timed_endpoints,11357
+llr_bank,wire_length_um,108244
