@@ -677,5 +677,6 @@ include make/handoff.mk
 include make/latency.mk
 include make/analysis.mk
 include make/release.mk
+include make/paths.mk
 include make/mutants.mk
 include make/clock_gate.mk

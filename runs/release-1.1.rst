@@ -103,7 +103,61 @@ the banks' 8 x 23.80 mW; the top's static drop is 1.276%, the bank's
 markers, all among the rule classes that sign-off counts as stock and does
 not judge.
 
-3 Release bars
+3 Worst paths at sign-off
+=========================
+
+The three worst setup and the three worst hold paths of each level, over
+every mode and corner, were listed by ``make worst-paths``
+(``scripts/worst_paths.py``) from sign-off's own timing reports of the
+release run at commit 3208416. Each report holds the five worst paths of
+each path group, one per endpoint. A path that both modes time alike at its
+worst corner is listed once, with both modes. A path counts as scan shift
+if it ends at a scan input or is worst in shift alone, and is otherwise
+classed by its ends.
+
+The top's reports are those that the run's ``make signoff`` wrote with
+``signoff run --record`` (``build/signoff/charr_llr/timing``), and the
+later ``signoff run --release`` on the same layout wrote the same files
+byte for byte. The bank's reports of ``make signoff`` were overwritten in
+the same folder by ``signoff run --release`` on the same layout, so the
+bank's table is read from the release run's reports. Both bank runs gave
+the same setup and hold slack (0.000464 and 0.006836 ns).
+
+The bank's worst paths are given below.
+
+===== =========== ====== =============== =========================== ========== ==========
+Check Mode        Corner Startpoint      Endpoint                    Slack (ps) Class
+===== =========== ====== =============== =========================== ========== ==========
+setup func        SS     ``in_data[56]`` ``in_data_q[56]$_DFF_P_/D`` +0.5       port input
+setup func        SS     ``in_data[44]`` ``in_data_q[44]$_DFF_P_/D`` +0.7       port input
+setup func        SS     ``in_data[50]`` ``in_data_q[50]$_DFF_P_/D`` +1.6       port input
+hold  func, shift FF     ``in_data[16]`` ``in_data_q[16]$_DFF_P_/D`` +6.8       port input
+hold  func, shift FF     ``in_data[7]``  ``in_data_q[7]$_DFF_P_/D``  +7.1       port input
+hold  func, shift FF     ``in_data[17]`` ``in_data_q[17]$_DFF_P_/D`` +7.1       port input
+===== =========== ====== =============== =========================== ========== ==========
+
+All six are ingress bits of ``in_data``, at SS for setup and at FF for
+hold, and the first of each is the bank's slack in section 2. The top's
+worst paths are given below.
+
+===== =========== ====== =============================================== ====================================================== ========== ================
+Check Mode        Corner Startpoint                                      Endpoint                                               Slack (ps) Class
+===== =========== ====== =============================================== ====================================================== ========== ================
+setup func        SS     ``g_crossbar[2].u_arbiter.grant[1]$_SDFF_PP0_`` ``g_crossbar[5].u_arbiter.select[2][6]$_SDFF_PP0_/D``  +35.3      inside charr_llr
+setup func        SS     ``g_crossbar[2].u_arbiter.grant[1]$_SDFF_PP0_`` ``g_crossbar[5].u_arbiter.select[1][6]$_SDFF_PP0_/D``  +35.4      inside charr_llr
+setup func        SS     ``g_crossbar[3].u_arbiter.ready_q$_SDFF_PP0_``  ``g_crossbar[3].u_arbiter.select[2][1]$_SDFF_PP0_/D``  +35.8      inside charr_llr
+hold  func, shift FF     ``u_out_buffer.hold$_DFF_P_``                   ``u_out_buffer.read_pointer[0]$_DFFE_PP_/SI``          +9.4       scan shift
+hold  func, shift FF     ``g_crossbar[4].u_arbiter.grant[3]$_SDFF_PP0_`` ``g_crossbar[3].u_arbiter.select[0][1]$_SDFF_PP0_/SI`` +9.6       scan shift
+hold  func, shift FF     ``g_channel[6].u_skid.accept_drop$_SDFF_PP0_``  ``g_channel[6].u_skid.head_drop$_SDFF_PP0_/SI``        +9.7       scan shift
+===== =========== ====== =============================================== ====================================================== ========== ================
+
+The top's worst setup paths run between the crossbar arbiters at SS, the
+first being the top's slack in section 2. Its worst hold paths at FF are
+scan-chain hops, each a wire from a flip-flop's output straight to the next
+one's scan input. Both modes time them alike, and the hold reports of func
+and shift are equal at every corner at both levels.
+
+4 Release bars
 ==============
 
 ``signoff run --release`` ran in the same clone on the release run's
@@ -122,7 +176,7 @@ and passed in the working checkout (``signoff lock``). CI (``.ci/run``) on
 a fresh clone of commit 3208416 with HOME unset passed all 13 steps in
 42 min 7 s, beside the release run.
 
-4 Hand-off
+5 Hand-off
 ==========
 
 ``make handoff`` and ``make handoff-check`` ran on the working build,
@@ -135,7 +189,7 @@ Liberty gives an insertion delay of 502.8, 382.4 and 321.5 ps at SS, TT and
 FF for a sharp edge. ``make handoff-compare`` was not run on these
 layouts.
 
-5 Not run
+6 Not run
 =========
 
 The memories have typical views only, so the bank's timing at SS and FF,
