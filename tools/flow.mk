@@ -164,6 +164,10 @@ define extract
 	$(PNR) flow/common/extract.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 endef
 
+# Hold repair keeps no slack in hand beyond the margin at ends that already
+# meet it; without this the routed top took twice the delay cells
+ECO_HOLD_ARGS := -hold_missed_only
+
 # $(call eco_settings,level,work folder,sdc,vt list,macro libs,database in,
 # database out): the settings that both ECO scripts read
 eco_settings = ECO_DB=$(6) ECO_OUT=$(7) ECO_SDC=$(3) ECO_REPORTS=$(2)/eco \
@@ -171,6 +175,7 @@ eco_settings = ECO_DB=$(6) ECO_OUT=$(7) ECO_SDC=$(3) ECO_REPORTS=$(2)/eco \
 	ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_DONT_USE='$(DONT_USE)' \
 	ECO_SETUP_MARGIN=$(call config_value,$(1),ECO_SETUP_MARGIN) \
 	ECO_HOLD_MARGIN=$(call config_value,$(1),ECO_HOLD_MARGIN) \
+	ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)' \
 	HOLD_CELLS='$(call config_value,$(1),HOLD_CELLS)' \
 	MIN_ROUTING_LAYER=$(call config_value,$(1),MIN_ROUTING_LAYER) \
 	MAX_ROUTING_LAYER=$(call config_value,$(1),MAX_ROUTING_LAYER) \

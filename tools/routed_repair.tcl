@@ -12,7 +12,7 @@
 #
 # Environment: ECO_DB, ECO_OUT, ECO_SDC, ECO_SLOW_LIBS, ECO_FAST_LIBS,
 # ECO_BANK_SLOW, ECO_BANK_FAST, ECO_RC, ECO_RULES, ECO_DONT_USE,
-# ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ECO_ROUNDS, ECO_REPORTS,
+# ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ECO_HOLD_ARGS, ECO_ROUNDS, ECO_REPORTS,
 # MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, FILL_CELLS, HOLD_CELLS.
 
 define_corners slow fast
@@ -61,7 +61,7 @@ unset_case_analysis [get_ports scan_en]
 
 remove_fillers
 repair_routed_timing -rounds $::env(ECO_ROUNDS) -more_rounds \
-    -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+    -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -hold_args $::env(ECO_HOLD_ARGS) \
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
                      -top_routing_layer $::env(MAX_ROUTING_LAYER)] \
