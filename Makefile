@@ -72,7 +72,7 @@ $(BANK_WORK)/placed.def: $(BANK_RES)/3_place.odb flow/common/placed_report.tcl
 
 # Clock tree, routing with antenna repair and fill, then the ECO on the routed
 # database, whose result the flow's last stage takes as 5_route.odb
-$(BANK_RES)/4_cts.odb: $(BANK_RES)/3_place.odb flow/llr_bank/clock_tree.tcl flow/llr_bank/post_cts.tcl flow/common/scan_reorder.tcl \
+$(BANK_RES)/4_cts.odb: $(BANK_RES)/3_place.odb flow/llr_bank/clock_tree.tcl flow/llr_bank/post_cts.tcl flow/common/scan_reorder.tcl flow/common/scan_lockup.tcl \
                       flow/common/gate_copies.tcl
 	$(call orfs,llr_bank,$(BANK_WORK),do-cts,$(BANK_CTS_SETTINGS))
 
@@ -175,7 +175,7 @@ $(TOP_WORK)/floorplan.def: $(TOP_RES)/2_floorplan.odb
 .PHONY: cts-top route-top eco-top final-top
 
 TOP_CTS_HOOKS := flow/charr_llr/clock_tree.tcl flow/charr_llr/clock_gates.tcl flow/common/gate_copies.tcl flow/charr_llr/post_cts.tcl \
-                 flow/charr_llr/clock_banks.tcl flow/charr_llr/clock_balance.tcl flow/common/scan_reorder.tcl
+                 flow/charr_llr/clock_banks.tcl flow/charr_llr/clock_balance.tcl flow/common/scan_reorder.tcl flow/charr_llr/port_delays.tcl
 
 
 $(TOP_RES)/4_cts.odb: $(TOP_RES)/3_place.odb $(TOP_CTS_HOOKS)

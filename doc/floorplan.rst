@@ -414,6 +414,29 @@ cells and its scan ports. 2,576 of the bank's 2,705 and 9,707 of the top's
 10,557 shift paths are within one leaf. Shift paths had taken two thirds
 of both levels' hold buffers (``runs/clock-tree-first.rst``).
 
+After the reorder each bank chain gets a lock-up latch between its last
+cell and its scan output buffer (``flow/common/scan_lockup.tcl``). The latch
+takes the clock of the bank's ungated branch, which comes before every leaf
+of the root gate's tree, so that it closes before its chain's next output
+arrives, and it stands beside the output's buffer. On the last cell's own
+leaf it launched the output 54 ps later and missed the output's maximum
+budget by 1.4 ps (``runs/boundary-first.rst``, section 3).
+
+4.4 Hold repair
+---------------
+
+Hold is mended where the wires are known. The top leaves it to its routed
+ECO, whose repair keeps no slack in hand beyond its margin of 7 ps at ends
+that already meet it, with the kit's delay cells ``HB3xp67`` and
+``HB4xp67``. Each channel and register input's own buffer is an
+``HB3xp67`` (``flow/charr_llr/port_delays.tcl``): an input counts from the
+mean clock arrival and shares no clock path with its register, so the
+derates on the whole tree cost a port register some 35 ps of hold at FF,
+and the slow port buffer pays about half of that. The bank's tree and
+routing stages mend hold to -1 ps, which keeps nothing in hand, and its ECO
+takes every end to 5 ps without padding. Both schemes and the trials that
+led to them are given in ``runs/boundary-first.rst``, sections 2 and 4.
+
 5 Bank port budgets
 ===================
 
@@ -424,38 +447,56 @@ database with its extracted parasitics and the bank's views, and gives for
 every bank pin and each of the eight placements the top's latest and
 earliest arrival (inputs), or its required times (outputs), counted from
 the bank's reference register as the bank's constraints count port delays.
-The worst placement of each bus sets its budget. The maximum takes 15 ps
+The worst placement of each bus sets its draft. The maximum takes 15 ps
 of margin at SS and is rounded up to 5 ps, and the minimum takes 15 ps at
-the lower of SS and FF and is rounded down. The budgets in force come from
-``top-route-28`` with the views of ``bank-route-17`` and are listed below
-(``runs/clock-power-first.rst``, section 5).
+the lower of SS and FF and is rounded down.
+
+A top path into a bank that has slack against the bank's view is not made
+shorter, so the drafts move from one top to the next: between
+``top-route-51`` and ``top-route-52``, built alike on two banks, the
+maximum of ``cmd_die`` moved from 610 to 730 ps. The loop between the
+levels was therefore run as follows. ``bank-route-25`` was hardened under
+the drafts of release 1.1's final top and ``top-route-51`` built on its
+views, and ``bank-route-27`` under the drafts of ``top-route-51`` with
+``top-route-52`` on its views. The budgets in force are the stricter of
+each pair of these two drafts (``scripts/port_budgets.py combine``). The
+bank is hardened under them, the top is built on its views, and ``make
+budgets-met``, run by ``make signoff``, derives the drafts of that top and
+passes only if the bank as built meets every maximum and minimum of them at
+SS and FF. The bank met every draft of ``top-route-53``; on the final pair
+(``bank-route-31`` and ``top-route-57``) it meets every maximum and misses
+the minimum of ``rst_n`` at FF by 2.8 ps, which stands open in
+``signoff/pending``. A third draft in the combination (``top-route-58``)
+left the bank missing four buses' drafts, one maximum among them, and flat
+hold by 6.9 ps (``runs/boundary-first.rst``, section 5). The budgets in
+force are listed below.
 
 =============== ================ ==== ========= =========
 Group           Bus              Dir  Max (ps)  Min (ps)
 =============== ================ ==== ========= =========
-Ingress         ``in_data``      in   725       -5
-Ingress         ``in_plane``     in   525       5
-Ingress         ``in_slot``      in   580       20
-Ingress         ``in_valid``     in   360       5
-Ingress         ``in_word``      in   540       5
-Commands        ``cmd_die``      in   725       45
-Commands        ``cmd_op``       in   555       35
-Commands        ``cmd_page``     in   615       50
-Commands        ``cmd_slot``     in   605       40
-Commands        ``cmd_valid``    in   600       30
-Configuration   ``cfg_addr``     in   675       10
-Configuration   ``cfg_data``     in   685       15
-Configuration   ``cfg_valid``    in   615       30
-Emission hold   ``emit_hold``    in   520       60
-Reset           ``rst_n``        in   390       15
-Scan            ``scan_in``      in   525       15
-Ingress         ``in_ready``     out  435       5
-LLR words       ``llr_data``     out  370       -120
-LLR words       ``llr_valid``    out  650       15
-Histogram       ``hist_count``   out  265       -90
-Histogram       ``hist_valid``   out  575       -10
-Slot status     ``slot_full``    out  690       -15
-Scan            ``scan_out``     out  445       -50
+Ingress         ``in_data``      in   680       -15
+Ingress         ``in_plane``     in   540       -5
+Ingress         ``in_slot``      in   545       -5
+Ingress         ``in_valid``     in   415       -5
+Ingress         ``in_word``      in   550       0
+Commands        ``cmd_die``      in   730       25
+Commands        ``cmd_op``       in   720       25
+Commands        ``cmd_page``     in   690       35
+Commands        ``cmd_slot``     in   690       25
+Commands        ``cmd_valid``    in   590       10
+Configuration   ``cfg_addr``     in   710       5
+Configuration   ``cfg_data``     in   740       20
+Configuration   ``cfg_valid``    in   645       20
+Emission hold   ``emit_hold``    in   550       15
+Reset           ``rst_n``        in   450       -10
+Scan            ``scan_in``      in   555       0
+Ingress         ``in_ready``     out  475       -75
+LLR words       ``llr_data``     out  395       -110
+LLR words       ``llr_valid``    out  705       -25
+Histogram       ``hist_count``   out  340       -95
+Histogram       ``hist_valid``   out  610       5
+Slot status     ``slot_full``    out  745       -5
+Scan            ``scan_out``     out  290       -45
 =============== ================ ==== ========= =========
 
 The same figures stand in ``constraints/llr_bank.budgets.sdc`` and in the

@@ -73,10 +73,14 @@ the block at SS), which ``constraints/charr_llr.func.sdc`` gives. The
 block's own use of the rest is signed off.
 
 The bank's pins and their budgets are internal to the block. They are
-derived from the top's routed timing (release 1.1: ``top-route-28`` with
-the views of ``bank-route-17``, margins of 15 ps on both sides) and listed
-in the CHARR-LLR Floorplan Note, section 5. Flat timing of both levels
-judges the crossings as built.
+derived from the top's routed timing with the bank's views, with margins of
+15 ps on both sides (release 1.2: the stricter of each pair of the drafts
+of ``top-route-51`` and ``-52``), and listed in the CHARR-LLR
+Floorplan Note, section 5. The bank is hardened under them, and ``make
+budgets-met`` checks that the bank as built meets the drafts of the final
+top, which is built on its views: it meets every maximum and, in release
+1.2, misses the minimum of ``rst_n`` at FF by 2.8 ps, which stands open. Flat timing of both levels judges the
+crossings as built.
 
 3 Clock and reset
 =================
@@ -156,7 +160,13 @@ low, so that shifting cannot change their contents. The top has 16 chains.
 Chain ``2b+j`` enters at ``scan_in[2b+j]``, runs straight into chain ``j``
 of bank ``b``, and from that chain's output through a segment of the top's
 scan cells near bank ``b`` to ``scan_out[2b+j]``. Each bank has two chains,
-split west and east, of 1,354 and 1,353 cells. The order of the cells
+split west and east, of 1,354 and 1,353 cells. Each bank chain ends in a
+lock-up latch (``DLLx1_ASAP7_75t_R``, open while the clock is low) on the
+bank's ungated clock branch, so that its output changes at the falling edge
+and holds for half a shift period into the top's segment, whose leaf clock
+lies far from the bank's. The crossing into the bank has no latch, since
+the data come from the block's own scan input port, launched outside the
+block. The latches add no shift cycle. The order of the cells
 within each chain follows the clock tree's leaves (CHARR-LLR Floorplan
 Note, section 4.3). The scan flip-flops of the kit (``SDFH``) have QN as
 their only output, so every cell of a chain inverts the data that pass

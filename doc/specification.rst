@@ -380,11 +380,14 @@ Specification, section 7.
 
 The design is full scan with the kit's scan flip-flops. These have no
 asynchronous reset, so every flip-flop has either a synchronous reset or
-none. Each bank has two chains. The top has sixteen, and top chain
-``2b+j`` passes through a segment of flip-flops in the top and then
-through chain ``j`` of bank ``b``. In ``shift`` the clock runs at 100 MHz,
-``scan_en`` opens every clock gate, and the macros' chip enables are held
-low so that shifting cannot disturb their contents.
+none. Each bank has two chains, and each ends in a lock-up latch that is
+open while the clock is low, so that a bank's scan output changes half a
+cycle after the edge that shifts it. The top has sixteen chains. Top chain
+``2b+j`` enters at ``scan_in[2b+j]``, passes through chain ``j`` of bank
+``b`` and then through a segment of flip-flops in the top. In ``shift``
+the clock runs at 100 MHz, ``scan_en`` opens every clock gate, and the
+macros' chip enables are held low so that shifting cannot disturb their
+contents.
 
 Registers are clock-gated by group, as follows:
 

@@ -4,7 +4,7 @@
 
 include tools/analysis.mk
 
-.PHONY: hold-classes hold-classes-bad port-budgets port-budgets-bad
+.PHONY: hold-classes hold-classes-bad port-budgets port-budgets-bad budgets-met budgets-met-bad
 
 ANALYSIS_WORK := $(BUILD)/analysis
 
@@ -154,3 +154,26 @@ port-budgets-bad: port-budgets
 	  status=$$?; test $$status -ne 0 && grep -q '^FAIL  llr_bank: [0-9]* drivers with loads have no parasitics' $(BUDGET_WORK)/bad/spef.txt.log \
 	    || { echo "the analysis took the bank with the top's parasitics"; exit 1; }
 	@echo "the analysis failed on the renamed pin, the wrong view, both changed trials, the mixed corners and the wrong parasitics, as it must"
+
+# ------------------------------------------------------------------------------
+# The bank against the budgets derived from the final top
+# ------------------------------------------------------------------------------
+
+# The report's last two notes judge the bank's own timing under the drafts
+budgets_met = grep -q '^NOTE  the bank meets every budget$$' $(1) \
+                && grep -q '^NOTE  the bank meets every minimum budget in hold$$' $(1) \
+                && echo "PASS  the bank meets every maximum and minimum budget derived from the layouts read" \
+                || { grep '^NOTE  the bank misses' $(1); echo "FAIL  the bank misses budgets derived from the layouts read"; false; }
+
+budgets-met: port-budgets
+	$(call budgets_met,$(ANALYSIS_WORK)/port_budgets.txt)
+
+# A report whose bank misses a minimum, and no report at all, must both fail
+budgets-met-bad:
+	mkdir -p $(BUDGET_WORK)/bad
+	{ grep -v '^NOTE  the bank m' $(ANALYSIS_WORK)/port_budgets.txt; echo 'NOTE  the bank meets every budget'; \
+	  echo 'NOTE  the bank misses the minimum budgets of in_data at FF'; } > $(BUDGET_WORK)/bad/port_budgets_miss.txt
+	grep -q '^Minimum side' $(BUDGET_WORK)/bad/port_budgets_miss.txt || { echo "no report to change"; exit 1; }
+	! { $(call budgets_met,$(BUDGET_WORK)/bad/port_budgets_miss.txt); } || { echo "the check took a bank that misses a minimum"; exit 1; }
+	! { $(call budgets_met,$(BUDGET_WORK)/bad/no_report.txt); } || { echo "the check passed without a report"; exit 1; }
+	@echo "the check failed on the missed minimum and on the missing report, as it must"

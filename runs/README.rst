@@ -107,6 +107,36 @@ bank-trial-1 to -4   llr_bank tree         n/a       n/a         n/a      n/a   
 top-route-40         top      ECO          +41.0     0           +9.5     0        0     n/a
 release-1.1          llr_bank sign-off     +0.5      0           +6.8     n/a      0     n/a
 release-1.1          top      sign-off     +35.3     0           +9.4     n/a      0     n/a
+top-route-41         top      ECO          -119.1    -4,669.0    +6.1     n/a      n/a   n/a
+top-route-42         top      ECO          +53.1     0           +9.5     n/a      n/a   n/a
+top-route-43         top      ECO          +44.7     0           +6.9     n/a      n/a   n/a
+top-route-44         top      ECO          +33.2     0           +7.1     n/a      n/a   n/a
+top-route-45         top      ECO          +37.1     0           +7.1     n/a      n/a   n/a
+top-route-46         top      ECO          +42.0     0           +3.2     n/a      n/a   n/a
+top-route-47         top      ECO          +41.5     0           +7.1     n/a      n/a   n/a
+top-route-48         top      ECO          +37.1     0           +7.2     n/a      n/a   n/a
+top-route-49         top      ECO          +35.5     0           +4.2     n/a      n/a   n/a
+top-route-50         top      ECO          +37.2     0           +7.1     n/a      n/a   n/a
+bank-route-22        llr_bank sign-off     +13.4     0           +8.7     n/a      n/a   n/a
+                              timing
+bank-route-23        llr_bank ECO          +10.2     0           +6.8     n/a      n/a   n/a
+bank-route-24        llr_bank sign-off     +20.9     0           +4.9     n/a      n/a   n/a
+                              timing
+bank-route-25        llr_bank ECO          +7.1      0           +8.1     n/a      n/a   n/a
+top-route-51         top      ECO          +34.8     0           +7.4     n/a      n/a   n/a
+bank-route-26        llr_bank ECO          -1.4      -1.4        +6.9     n/a      n/a   n/a
+bank-route-27        llr_bank sign-off     +17.3     0           +7.4     n/a      n/a   n/a
+                              timing
+top-route-52         top      ECO          +28.3     0           +6.2     n/a      n/a   n/a
+bank-route-28        llr_bank ECO          -4.2      -9.6        +7.4     n/a      n/a   n/a
+bank-route-29        llr_bank sign-off     +15.4     0           +5.1     n/a      n/a   n/a
+top-route-53         top      ECO          +32.9     0           +7.1     n/a      n/a   n/a
+bank-route-30        llr_bank sign-off     -1.6      -2.5        +6.5     n/a      n/a   n/a
+top-route-54         top      ECO          +41.2     0           +7.1     n/a      n/a   n/a
+top-route-55         top      ECO          +37.2     0           +7.0     n/a      n/a   n/a
+bank-route-31        llr_bank sign-off     +2.5      0           +6.5     n/a      n/a   n/a
+top-route-56         top      ECO          +31.3     0           +7.0     n/a      n/a   n/a
+top-route-57         top      ECO          +32.7     0           +9.3     n/a      n/a   n/a
 ==================== ======== ============ ========= =========== ======== ======== ===== ===========
 
 The area is that of the standard cells after placement repair, without taps
@@ -185,3 +215,13 @@ rows were not read again.
 was not read. The final pair of release 1.1 is ``bank-route-20`` and
 ``top-route-40``, and the rows ``release-1.1`` are its whole sign-off runs
 from a clean clone of commit 3208416 (``release-1.1.rst``).
+
+The runs from ``top-route-41`` on are recorded in ``boundary-first.rst``.
+``top-route-41`` to ``-50`` ran at 4 threads on ``bank-route-20``'s bank,
+the later runs at 8 threads, each top on the bank of the row before it.
+Their overflow and router counts were not read, and ``top-route-42``'s hold
+classes were not counted. The bank rows marked sign-off timing are those of
+``signoff run --only timing``; ``bank-route-29``'s is a whole sign-off run
+without ``--record``, which passed every check but the record, and so
+is ``bank-route-31``'s.
+

@@ -683,6 +683,34 @@ def write_rst(path, summary):
         handle.write("\n".join(text) + "\n")
 
 
+def combine(args):
+    summaries = []
+    for path in args.drafts:
+        with open(path) as handle:
+            summaries.append(json.load(handle))
+    first = summaries[0]
+    for summary in summaries[1:]:
+        for key in ("margin", "hold_margin", "period"):
+            if summary[key] != first[key]:
+                raise Failure("%s: %s %s, %s in %s" % (key, summary[key], first[key], key, args.drafts[0]))
+        if [(entry["bus"], entry["direction"]) for entry in summary["buses"]] \
+                != [(entry["bus"], entry["direction"]) for entry in first["buses"]]:
+            raise Failure("the drafts do not hold the same buses")
+
+    # The stricter of each pair: the later maximum and the earlier minimum
+    buses = []
+    for index, entry in enumerate(first["buses"]):
+        entry = dict(entry)
+        entry["budget"] = max(summary["buses"][index]["budget"] for summary in summaries)
+        entry["min_budget"] = min(summary["buses"][index]["min_budget"] for summary in summaries)
+        buses.append(entry)
+    combined = dict(first, buses=buses, run=args.run)
+    with open(args.json, "w") as handle:
+        json.dump(combined, handle, indent=1)
+    write_sdc(args.sdc, combined)
+    write_toml(args.toml, args.config, combined)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Bank port budgets from the top's routed timing")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -713,10 +741,19 @@ def main():
     second.add_argument("--fast-check", required=True)
     second.add_argument("--report", required=True)
     second.add_argument("--rst", required=True)
+    third = commands.add_parser("combine")
+    third.add_argument("drafts", nargs="+")
+    third.add_argument("--config", required=True)
+    third.add_argument("--json", required=True)
+    third.add_argument("--sdc", required=True)
+    third.add_argument("--toml", required=True)
+    third.add_argument("--run", required=True)
     args = parser.parse_args()
     try:
         if args.command == "budgets":
             budgets(args)
+        elif args.command == "combine":
+            combine(args)
         else:
             report(args)
     except (Failure, OSError, ValueError, KeyError) as error:

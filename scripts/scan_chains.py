@@ -10,6 +10,7 @@ import sys
 SCAN_CELL = re.compile(r"SDFH")
 BUFFER_CELL = re.compile(r"^(BUF|HB)")
 INVERTER_CELL = re.compile(r"^INV")
+LATCH_CELL = re.compile(r"^DLL")
 
 
 # ------------------------------------------------------------------------------
@@ -149,7 +150,7 @@ class Netlist:
 # ------------------------------------------------------------------------------
 
 def next_stops(netlist, net, partition, port):
-    """Scan inputs reached from a net through buffers and inverters."""
+    """Scan inputs reached from a net through buffers, inverters and lock-up latches."""
     stops = []
     pending = [(net, 0)]
     seen = set()
@@ -170,6 +171,8 @@ def next_stops(netlist, net, partition, port):
                 pending.append((netlist.pin_net(cell, "Y"), inversions))
             elif INVERTER_CELL.match(master) and pin == "A":
                 pending.append((netlist.pin_net(cell, "Y"), inversions + 1))
+            elif LATCH_CELL.match(master) and pin == "D":
+                pending.append((netlist.pin_net(cell, "Q"), inversions))
     return stops
 
 

@@ -35,241 +35,248 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chained after placement"
 
-# Port budgets of the partition from the routed timing of top-route-28 with
-# the views of bank-route-17, written by scripts/port_budgets.py (make
-# port-budgets). Every named entry is tighter than the entry for every port.
+# Lock-up latches at the chain ends
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "each chain ends in a lock-up latch, open while the clock is low, that holds the scan output for half a shift period into the top's scan cells"
+
+# Port budgets of the partition from the routed timing of top-route-51 and
+# top-route-52, the stricter of each pair, written by scripts/port_budgets.py
+# (make port-budgets). Every named entry is tighter than the entry for every
+# port.
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.060, 0.360]
-output_ns = [0.015, 0.265]
+input_ns  = [0.035, 0.415]
+output_ns = [0.005, 0.290]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
 [[timing.port]]
 name      = "in_data*"
 modes     = ["func"]
-input_ns  = [-0.005, 0.725]
+input_ns  = [-0.015, 0.680]
 
 [[timing.port]]
 name      = "in_plane*"
 modes     = ["func"]
-input_ns  = [0.005, 0.525]
+input_ns  = [-0.005, 0.540]
 
 [[timing.port]]
 name      = "in_slot*"
 modes     = ["func"]
-input_ns  = [0.020, 0.580]
+input_ns  = [-0.005, 0.545]
 
 [[timing.port]]
 name      = "in_valid"
 modes     = ["func"]
-input_ns  = [0.005, 0.360]
+input_ns  = [-0.005, 0.415]
 
 [[timing.port]]
 name      = "in_word*"
 modes     = ["func"]
-input_ns  = [0.005, 0.540]
+input_ns  = [0.000, 0.550]
 
 [[timing.port]]
 name      = "cmd_die*"
 modes     = ["func"]
-input_ns  = [0.045, 0.725]
+input_ns  = [0.025, 0.730]
 
 [[timing.port]]
 name      = "cmd_op"
 modes     = ["func"]
-input_ns  = [0.035, 0.555]
+input_ns  = [0.025, 0.720]
 
 [[timing.port]]
 name      = "cmd_page*"
 modes     = ["func"]
-input_ns  = [0.050, 0.615]
+input_ns  = [0.035, 0.690]
 
 [[timing.port]]
 name      = "cmd_slot*"
 modes     = ["func"]
-input_ns  = [0.040, 0.605]
+input_ns  = [0.025, 0.690]
 
 [[timing.port]]
 name      = "cmd_valid"
 modes     = ["func"]
-input_ns  = [0.030, 0.600]
+input_ns  = [0.010, 0.590]
 
 [[timing.port]]
 name      = "cfg_addr*"
 modes     = ["func"]
-input_ns  = [0.010, 0.675]
+input_ns  = [0.005, 0.710]
 
 [[timing.port]]
 name      = "cfg_data*"
 modes     = ["func"]
-input_ns  = [0.015, 0.685]
+input_ns  = [0.020, 0.740]
 
 [[timing.port]]
 name      = "cfg_valid"
 modes     = ["func"]
-input_ns  = [0.030, 0.615]
+input_ns  = [0.020, 0.645]
 
 [[timing.port]]
 name      = "emit_hold"
 modes     = ["func"]
-input_ns  = [0.060, 0.520]
+input_ns  = [0.015, 0.550]
 
 [[timing.port]]
 name      = "rst_n"
 modes     = ["func"]
-input_ns  = [0.015, 0.390]
+input_ns  = [-0.010, 0.450]
 
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [0.015, 0.525]
+input_ns  = [0.000, 0.555]
 
 [[timing.port]]
 name      = "in_ready"
 modes     = ["func"]
-output_ns = [0.005, 0.435]
+output_ns = [-0.075, 0.475]
 
 [[timing.port]]
 name      = "llr_data*"
 modes     = ["func"]
-output_ns = [-0.120, 0.370]
+output_ns = [-0.110, 0.395]
 
 [[timing.port]]
 name      = "llr_valid"
 modes     = ["func"]
-output_ns = [0.015, 0.650]
+output_ns = [-0.025, 0.705]
 
 [[timing.port]]
 name      = "hist_count*"
 modes     = ["func"]
-output_ns = [-0.090, 0.265]
+output_ns = [-0.095, 0.340]
 
 [[timing.port]]
 name      = "hist_valid"
 modes     = ["func"]
-output_ns = [-0.010, 0.575]
+output_ns = [0.005, 0.610]
 
 [[timing.port]]
 name      = "slot_full*"
 modes     = ["func"]
-output_ns = [-0.015, 0.690]
+output_ns = [-0.005, 0.745]
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [-0.050, 0.445]
+output_ns = [-0.045, 0.290]
 
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.060, 4.000]
-output_ns = [0.015, 4.000]
+input_ns  = [0.035, 4.000]
+output_ns = [0.005, 4.000]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
 [[timing.port]]
 name      = "in_data*"
 modes     = ["shift"]
-input_ns  = [-0.005, 4.000]
+input_ns  = [-0.015, 4.000]
 
 [[timing.port]]
 name      = "in_plane*"
 modes     = ["shift"]
-input_ns  = [0.005, 4.000]
+input_ns  = [-0.005, 4.000]
 
 [[timing.port]]
 name      = "in_slot*"
 modes     = ["shift"]
-input_ns  = [0.020, 4.000]
+input_ns  = [-0.005, 4.000]
 
 [[timing.port]]
 name      = "in_valid"
 modes     = ["shift"]
-input_ns  = [0.005, 4.000]
+input_ns  = [-0.005, 4.000]
 
 [[timing.port]]
 name      = "in_word*"
 modes     = ["shift"]
-input_ns  = [0.005, 4.000]
+input_ns  = [0.000, 4.000]
 
 [[timing.port]]
 name      = "cmd_die*"
 modes     = ["shift"]
-input_ns  = [0.045, 4.000]
+input_ns  = [0.025, 4.000]
 
 [[timing.port]]
 name      = "cmd_op"
 modes     = ["shift"]
-input_ns  = [0.035, 4.000]
-
-[[timing.port]]
-name      = "cmd_page*"
-modes     = ["shift"]
-input_ns  = [0.050, 4.000]
+input_ns  = [0.025, 4.000]
 
 [[timing.port]]
 name      = "cmd_slot*"
 modes     = ["shift"]
-input_ns  = [0.040, 4.000]
+input_ns  = [0.025, 4.000]
 
 [[timing.port]]
 name      = "cmd_valid"
 modes     = ["shift"]
-input_ns  = [0.030, 4.000]
+input_ns  = [0.010, 4.000]
 
 [[timing.port]]
 name      = "cfg_addr*"
 modes     = ["shift"]
-input_ns  = [0.010, 4.000]
+input_ns  = [0.005, 4.000]
 
 [[timing.port]]
 name      = "cfg_data*"
 modes     = ["shift"]
-input_ns  = [0.015, 4.000]
+input_ns  = [0.020, 4.000]
 
 [[timing.port]]
 name      = "cfg_valid"
 modes     = ["shift"]
-input_ns  = [0.030, 4.000]
+input_ns  = [0.020, 4.000]
+
+[[timing.port]]
+name      = "emit_hold"
+modes     = ["shift"]
+input_ns  = [0.015, 4.000]
 
 [[timing.port]]
 name      = "rst_n"
 modes     = ["shift"]
-input_ns  = [0.015, 4.000]
+input_ns  = [-0.010, 4.000]
 
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["shift"]
-input_ns  = [0.015, 4.000]
+input_ns  = [0.000, 4.000]
 
 [[timing.port]]
 name      = "in_ready"
 modes     = ["shift"]
-output_ns = [0.005, 4.000]
+output_ns = [-0.075, 4.000]
 
 [[timing.port]]
 name      = "llr_data*"
 modes     = ["shift"]
-output_ns = [-0.120, 4.000]
+output_ns = [-0.110, 4.000]
+
+[[timing.port]]
+name      = "llr_valid"
+modes     = ["shift"]
+output_ns = [-0.025, 4.000]
 
 [[timing.port]]
 name      = "hist_count*"
 modes     = ["shift"]
-output_ns = [-0.090, 4.000]
-
-[[timing.port]]
-name      = "hist_valid"
-modes     = ["shift"]
-output_ns = [-0.010, 4.000]
+output_ns = [-0.095, 4.000]
 
 [[timing.port]]
 name      = "slot_full*"
 modes     = ["shift"]
-output_ns = [-0.015, 4.000]
+output_ns = [-0.005, 4.000]
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["shift"]
-output_ns = [-0.050, 4.000]
+output_ns = [-0.045, 4.000]

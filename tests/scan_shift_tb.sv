@@ -141,10 +141,12 @@ module scan_shift_tb;
   // Shift
   // ==========================================================================
 
-  // The input changes and the output is sampled at the falling edge, so the
-  // bit presented to rising edge k must appear before rising edge k + length.
-  // The input is unknown until the pattern starts, so the first defined
-  // output also measures the length.
+  // The input changes and the output is sampled a quarter period after the
+  // falling edge, so the bit presented to rising edge k must appear before
+  // rising edge k + length. A bank chain ends in a lock-up latch that opens at
+  // the falling edge, so a strobe at that edge would race it. The input is
+  // unknown until the pattern starts, so the first defined output also
+  // measures the length.
   initial begin
     int longest;
     int failed;
@@ -163,6 +165,7 @@ module scan_shift_tb;
 
     for (int cycle = 0; cycle < longest + PATTERN; cycle++) begin
       @(negedge clk);
+      #(PERIOD / 4);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (first_defined[chain] < 0 && !$isunknown(scan_out[chain])) begin
           first_defined[chain] = cycle;

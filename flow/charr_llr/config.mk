@@ -109,14 +109,17 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_LEVEL)/scan_stitch.tcl
 # ------------------------------------------------------------------------------
 
 export SETUP_SLACK_MARGIN     = 0
-# The tree stage's repair reads placement estimates, which put hold some
-# 30 ps worse than the routed layout (a port register of top-route-25 left
-# with 51 ps after 66 ps of buffers), so it mends only what misses by more
-# than 20 ps and leaves the rest to the ECO. Hold is mended with the kit's
-# delay cells, which need fewer cells and less area than buffers.
-export HOLD_SLACK_MARGIN      = -20
+# Hold is mended on the routed layout alone (tools/routed_repair.tcl). The
+# tree stage's repair read placement estimates, mended to -20 ps, and left
+# two to three delay cells a port input with those of the ECO (2,461 port
+# input buffers in top-route-40). Hold is mended with the kit's larger delay
+# cells, since each port path needs 20 to 50 ps at FF.
+export HOLD_SLACK_MARGIN      = -100
 export HOLD_BUFFER_PERCENT    = 45
-export HOLD_CELLS             = HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export HOLD_CELLS             = HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# The channel and register inputs' own buffers are delay cells (port_delays.tcl)
+export PORT_DELAY_CELL        = HB3xp67_ASAP7_75t_R
+export PORT_DELAY_INPUTS      = ch*_data* ch*_tag* ch*_valid reg_req reg_write reg_addr* reg_wdata* llr_ready
 export SKIP_CTS_REPAIR_TIMING = 1
 # Each gate copy takes at most 48 registers within 60 um. Copies of 16 within
 # 20 um (971 copies, 381 of them with four registers or fewer) ended the
@@ -140,7 +143,9 @@ export CLOCK_BALANCE_ROUNDS   = 20
 # With the copies above, routed banks came out 12 ps earlier to 3 ps later
 # against the top than the tree stage's estimate had it (top-route-36),
 # where the former aim of 19 ps ahead within 10 ps left one bank 30.6 ps
-# ahead of the top.
+# ahead of the top. Aimed 2 ps behind within 2 ps, which put a delay cell
+# at bank 6 alone, the routed banks came 8.8 to 27.5 ps behind the top
+# (top-route-55).
 export CLOCK_BALANCE_TARGET   = -2
 export CLOCK_BALANCE_TOLERANCE = 6
 
@@ -187,8 +192,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # aims that much higher
 export ECO_SETUP_MARGIN = 35
 # Sign-off read release 1.0's top within 0.2 ps of the ECO in hold, and flat
-# timing 6.1 ps worse than the views at the bank boundary, so 7 ps
-export ECO_HOLD_MARGIN  = 7
+# timing 6.1 ps worse than the views at the bank boundary. Flat timing also
+# counts port delays from the mean over the banks' registers too, and read a
+# channel input 7.1 ps worse than the ECO at SS (top-route-56), so 10 ps.
+export ECO_HOLD_MARGIN  = 10
 export ECO_ROUNDS       = 3
 
 # ------------------------------------------------------------------------------

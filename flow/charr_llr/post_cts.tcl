@@ -3,10 +3,8 @@
 # ==============================================================================
 
 # As at the bank, the constraints are read again with the tree built, so that
-# port delays count from the mean clock arrival. The top's tree is some
-# 650 ps deep at SS, and the 5% derates on it cost every port and scan path
-# about 40 ps of hold at FF, more than the resizer's default share of hold
-# buffers mends. HOLD_BUFFER_PERCENT raises that share.
+# port delays count from the mean clock arrival. The repair here mends setup
+# alone, since HOLD_SLACK_MARGIN leaves hold to the routed ECO.
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
@@ -26,6 +24,7 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
+source $::env(FLOW_LEVEL)/port_delays.tcl
 
 # The kit's delay cells take a hold path further for their area than
 # buffers do, and the platform's list bars them with its other small cells

@@ -91,6 +91,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS            = 2
 export SCAN_STRIPES           = 8
 export SCAN_BUFFER            = BUFx2_ASAP7_75t_R
+export SCAN_LOCKUP_CELL       = DLLx1_ASAP7_75t_R
+export SCAN_LOCKUP_CLOCK      = clock_ungated_net
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON)/scan_stitch.tcl
 
 # ------------------------------------------------------------------------------
@@ -98,7 +100,11 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_COMMON)/scan_stitch.tcl
 # ------------------------------------------------------------------------------
 
 export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 15
+# The tree and routing stages mend hold to -1 ps, which keeps no slack in
+# hand at ends that already meet it, and the ECO mends the rest to its margin.
+# At 15 ps these stages padded the outputs under their minimum budgets with
+# up to six delay cells a port (761 hold buffers at 6 ps, 329 at -1).
+export HOLD_SLACK_MARGIN      = -1
 export SKIP_CTS_REPAIR_TIMING = 1
 # Gate copies of at most 32 registers within 20 um; copies of 16 took 0.55 mW
 # more from each bank in the workload (bank-route-17)
@@ -111,8 +117,12 @@ export CLOCK_BALANCE_TOLERANCE = 8
 # scale differently between the corners, so at FF it comes some 30 ps ahead
 # of the root's registers, which suits the port inputs' hold. At 15 ps late
 # at SS the ECO could not mend the hold of in_data under its minimum budget
-# of -20 ps without breaking setup (bank-route-16).
-export CLOCK_UNGATED_TARGET   = 0
+# of -20 ps without breaking setup (bank-route-16). Aimed level with the
+# root's, the routed branch came 45 ps ahead of the root's registers at SS,
+# and flat timing put bank 6's in_valid_q 47.7 ps from the mean against
+# 47.1 (bank-route-29), so the branch is aimed 10 ps late. The ECO's hold
+# repair then keeps the setup margin (bank-route-30 had spent it).
+export CLOCK_UNGATED_TARGET   = 10
 export HOLD_CELLS             = HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export PRE_CTS_TCL            = $(FLOW_LEVEL)/clock_tree.tcl
 export POST_CTS_TCL           = $(FLOW_LEVEL)/post_cts.tcl
@@ -132,4 +142,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # The port budgets from the top's routed timing leave the ingress data some
 # 5 ps after the tree's repair; the ECO takes it to 10.
 export ECO_SETUP_MARGIN = 10
+# The ingress data's window between its budgets is narrow: a hold margin of
+# 8 ps left its setup 4.2 ps short under the budgets of release 1.2
+# (bank-route-28)
 export ECO_HOLD_MARGIN  = 5

@@ -17,6 +17,12 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $::env(ECO_RC)
 read_spef $::env(ECO_SPEF)
+
+# The functional constraints hold scan_en low, which leaves the slews on its
+# nets unseen, while sign-off checks them in shift mode: six enable pins read
+# 0.328 ns against 0.32 in bank-route-27. The case analysis is lifted for the
+# whole ECO, as at the top.
+unset_case_analysis [get_ports scan_en]
 set_dont_use $::env(ECO_DONT_USE)
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 
@@ -44,7 +50,7 @@ report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -dig
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.rpt
 lassign [eco_findings before] setup hold slew cap fan
 
-if {$setup >= $setup_margin && $hold >= 0 && $slew + $cap + $fan == 0} {
+if {$setup >= $setup_margin && $hold >= $::env(ECO_HOLD_MARGIN) && $slew + $cap + $fan == 0} {
     utl::info FLW 961 "ECO: no setup, hold, slew, capacitance or fanout violation, nothing to fix"
     file copy -force $::env(ECO_DB) $::env(ECO_OUT)
     exit 0
@@ -66,9 +72,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-repair_design
+# Routing the repairs lengthened the scan enable's nets: four clock gate
+# enables read up to 322.5 ps against 320 after an ECO that left them at the
+# limit (bank-route-28), so the repair keeps 5% in hand
+repair_design -slew_margin 5
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $setup_margin {*}$::env(ECO_HOLD_ARGS)
 
 # Cells that the repair left alone stay where they are
 set kept {}

@@ -208,6 +208,7 @@ utl::info FLW 994 "Ungated branch: $added delay cells added"
 # The port delays follow the finished tree
 read_sdc $::env(LEVEL_SDC)
 source $::env(FLOW_COMMON)/scan_reorder.tcl
+source $::env(FLOW_COMMON)/scan_lockup.tcl
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
