@@ -19,6 +19,7 @@ BANK       = re.compile(r"^(u_bank\d+)(/|$)")
 SCAN_INPUT = re.compile(r"/(SI|scan_in\[\d+\])$")
 PIN        = re.compile(r"\s[\^v] (\S+) \(([^()]+)\)$")
 SLACK      = re.compile(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)$")
+BORROW     = re.compile(r"^(-+|[a-z][a-z ]+\s+-?\d+\.\d+)$")
 
 
 class ReportError(Exception):
@@ -64,7 +65,10 @@ def parse_block(block, path_type, where):
     slack = SLACK.match(block[slacks[0]])
     if not slack:
         raise ReportError("%s: the slack line does not read: %s" % (where, block[slacks[0]].strip()))
-    if any(line.strip() for line in block[slacks[0] + 1:]):
+    # A path into a latch ends with the time it may borrow
+    trailer = [line.strip() for line in block[slacks[0] + 1:] if line.strip()]
+    if trailer and not (trailer[0] == "Time Borrowing Information"
+                        and all(BORROW.match(line) for line in trailer[1:])):
         raise ReportError("%s: text after the slack line" % where)
 
     arrival = [index for index, line in enumerate(block) if line.strip().endswith("data arrival time")]
