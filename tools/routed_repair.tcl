@@ -27,6 +27,33 @@ foreach library [concat $::env(ECO_FAST_LIBS) $::env(ECO_BANK_FAST)] {
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+
+# The constraints count port delays from the register nearest the mean
+# clock arrival, and with both corners loaded they pick one register for
+# both, while sign-off picks it at each corner alone: sign-off read a
+# channel input's hold 12.3 ps worse at FF than this session did. The
+# minimum port delays, all of 0, therefore count from the register nearest
+# the fast corner's mean, as sign-off's at FF do.
+set fast [dict get [::clock_arrival::sinks clk] fast]
+set fast_mean [::clock_arrival::mean $fast]
+set fast_reference ""
+set fast_gap 1e9
+foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} [dict keys $fast]] {
+    set gap [expr {abs([dict get $fast $pin] - $fast_mean)}]
+    if {$gap < $fast_gap} {
+        set fast_gap $gap
+        set fast_reference $pin
+    }
+}
+set timed_inputs {}
+foreach port [all_inputs] {
+    if {[get_name $port] ni {clk scan_en}} {
+        lappend timed_inputs $port
+    }
+}
+set_input_delay  -min 0 -clock clk -reference_pin $fast_reference $timed_inputs
+set_output_delay -min 0 -clock clk -reference_pin $fast_reference [all_outputs]
+utl::info FLW 963 "ECO: minimum port delays count from [get_full_name $fast_reference] at FF"
 source $::env(ECO_RC)
 set_dont_use $::env(ECO_DONT_USE)
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
