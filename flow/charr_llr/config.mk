@@ -118,8 +118,9 @@ export HOLD_SLACK_MARGIN      = -100
 export HOLD_BUFFER_PERCENT    = 45
 export HOLD_CELLS             = HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # The channel and register inputs' own buffers are delay cells
-# (port_delays.tcl). HB3 left one delay cell an input to the repair at an ECO
-# margin of 7 ps (top-route-50), and HB4 at the margin of 20 below.
+# (port_delays.tcl). With HB3 one delay cell an input was left to the
+# repair at an ECO margin of 7 ps (top-route-50); HB4 leaves fewer inputs
+# any (665 port-input buffers for 517 endpoints in top-route-60).
 export PORT_DELAY_CELL        = HB4xp67_ASAP7_75t_R
 export PORT_DELAY_INPUTS      = ch*_data* ch*_tag* ch*_valid reg_req reg_write reg_addr* reg_wdata* llr_ready
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -193,14 +194,12 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # 20 ps) 23 ps worse at a bank output into a clock gate's enable, so the ECO
 # aims that much higher
 export ECO_SETUP_MARGIN = 35
-# The ECO times both corners in one session, where the port delays count
-# from one reference register for both, while sign-off picks the register
-# nearest the mean at each corner: sign-off read a channel input's hold
-# 12.3 ps worse than the ECO at FF (-3.0 ps at a margin of 10 in the first
-# release run of 1.2, 4 ps of it extraction). Flat timing, which counts from
-# the mean over the banks' registers too, read one 7.1 ps worse at SS
-# (top-route-56). So 20 ps.
-export ECO_HOLD_MARGIN  = 20
+# Sign-off read release 1.0's top within 0.2 ps of the ECO in hold, and flat
+# timing 6.1 ps worse than the views at the bank boundary. Flat timing also
+# counts port delays from the mean over the banks' registers too, and read a
+# channel input 7.1 ps worse than the ECO at SS (top-route-56), so 10 ps. At
+# 20 ps the shift paths took 1,418 hold buffers (first release run of 1.2).
+export ECO_HOLD_MARGIN  = 10
 export ECO_ROUNDS       = 3
 
 # ------------------------------------------------------------------------------
