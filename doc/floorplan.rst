@@ -426,15 +426,18 @@ budget by 1.4 ps (``runs/boundary-first.rst``, section 3).
 ---------------
 
 Hold is mended where the wires are known. The top leaves it to its routed
-ECO, whose repair keeps no slack in hand beyond its margin of 7 ps at ends
+ECO, whose repair keeps no slack in hand beyond its margin of 10 ps at ends
 that already meet it, with the kit's delay cells ``HB3xp67`` and
 ``HB4xp67``. Each channel and register input's own buffer is an
-``HB3xp67`` (``flow/charr_llr/port_delays.tcl``): an input counts from the
+``HB4xp67`` (``flow/charr_llr/port_delays.tcl``): an input counts from the
 mean clock arrival and shares no clock path with its register, so the
 derates on the whole tree cost a port register some 35 ps of hold at FF,
-and the slow port buffer pays about half of that. The bank's tree and
-routing stages mend hold to -1 ps, which keeps nothing in hand, and its ECO
-takes every end to 5 ps without padding. Both schemes and the trials that
+and the slow port buffer pays most of that. The ECO times both corners in
+one session and counts the minimum port delays from the register nearest
+the fast corner's mean, as sign-off does at FF. The bank's tree and routing
+stages mend hold to -1 ps, which keeps nothing in hand, and its ECO takes
+every end to 5 ps without padding and without giving up its setup margin.
+Both schemes and the trials that
 led to them are given in ``runs/boundary-first.rst``, sections 2 and 4.
 
 5 Bank port budgets

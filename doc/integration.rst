@@ -89,12 +89,12 @@ The block has one clock, ``clk``, at 1.0625 GHz (941 ps) in ``func`` and
 100 MHz (10 ns) in ``shift``. It enters at the middle of the west edge.
 There is no other clock domain and no clock crossing. The constraints and
 the sign-off configuration assume a ``BUFx2_ASAP7_75t_R`` driving ``clk``.
-The block's registers are clocked 503 ps after the edge at the pin at SS,
-382 ps at TT and 321 ps at FF, for a sharp edge (the insertion delay of the
-block's Liberty of release 1.1, ``top-route-40``, which grows with the
+The block's registers are clocked 500 ps after the edge at the pin at SS,
+384 ps at TT and 320 ps at FF, for a sharp edge (the insertion delay of the
+block's Liberty of release 1.2, ``top-route-60``, which grows with the
 input slew), and the chip's tree must balance against it. On the mean over
-every register, flat at SS, the top's registers are clocked at 491.6 ps and
-each bank's within 11 ps of them (``make clock-arrival``); the aim of
+every register, flat at SS, the top's registers are clocked at 483.2 ps and
+each bank's within 10 ps of them (``make clock-arrival``); the aim of
 400 ps for the top was not met and stands open in ``signoff/pending``. Inside each
 bank a root clock gate stops the bank's tree while the bank has no work
 (CHARR-LLR Design Specification, section 3.6).

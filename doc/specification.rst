@@ -42,17 +42,17 @@ logic that is shared. Each bank holds one eighth of every slot. The sizes of
 the two levels are listed below. The synthesized counts are in RVT and LVT
 cells, without the scan cells and buffers that layout adds, and the placed
 counts are those of the routed layouts that were signed off
-(``bank-route-20`` and ``top-route-40``, release 1.1), with the tree,
+(``bank-route-31`` and ``top-route-60``, release 1.2), with the tree,
 repair and hold buffers and without fill.
 
 ================ ====== ========== =========== ========= ========= =========
 Level            Copies Estimate   Synthesized Placed    Ceiling   Run
 ================ ====== ========== =========== ========= ========= =========
-``charr_llr``    1      17,000     26,970      38,893    34,000    top-route
-                                                                   -40
-``llr_bank``     8      24,000     10,643      12,381    48,000    bank-route
-                                                                   -20
-Total                   209,000    112,114     137,941
+``charr_llr``    1      17,000     26,980      37,325    34,000    top-route
+                                                                   -60
+``llr_bank``     8      24,000     10,643      12,237    48,000    bank-route
+                                                                   -31
+Total                   209,000    112,124     135,221
 ================ ====== ========== =========== ========= ========= =========
 
 Each bank also holds five ``fakeram_256x64`` and one ``fakeram7_128x64``,

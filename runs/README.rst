@@ -137,6 +137,15 @@ top-route-55         top      ECO          +37.2     0           +7.0     n/a   
 bank-route-31        llr_bank sign-off     +2.5      0           +6.5     n/a      n/a   n/a
 top-route-56         top      ECO          +31.3     0           +7.0     n/a      n/a   n/a
 top-route-57         top      ECO          +32.7     0           +9.3     n/a      n/a   n/a
+release-1.2-first    llr_bank sign-off     +2.5      0           +6.5     n/a      0     n/a
+release-1.2-first    top      sign-off     n/a       n/a         -3.0     n/a      n/a   n/a
+top-route-59         top      ECO          +36.0     0           +19.6    0        n/a   n/a
+release-1.2-second   llr_bank sign-off     +2.5      0           +6.5     n/a      0     n/a
+release-1.2-second   top      sign-off     +35.5     0           +8.9     n/a      0     n/a
+top-route-60         top      sign-off     +34.2     0           +5.1     0        n/a   n/a
+                              timing
+release-1.2          llr_bank sign-off     +2.5      0           +6.5     n/a      0     n/a
+release-1.2          top      sign-off     +34.2     0           +5.1     0        0     n/a
 ==================== ======== ============ ========= =========== ======== ======== ===== ===========
 
 The area is that of the standard cells after placement repair, without taps
@@ -224,4 +233,11 @@ classes were not counted. The bank rows marked sign-off timing are those of
 ``signoff run --only timing``; ``bank-route-29``'s is a whole sign-off run
 without ``--record``, which passed every check but the record, and so
 is ``bank-route-31``'s.
-
+The rows ``release-1.2-first`` are the sign-off runs of the first release
+run of 1.2 from a clean clone of commit 8f5c844, stopped during the top's
+DRC after its hold failed, and the rows ``release-1.2-second`` those of
+the second, from commit eadb457, whose ``make worst-paths`` failed.
+``top-route-60`` is an ECO run again on ``top-route-59``'s routed layout.
+The final pair of release 1.2 is ``bank-route-31`` and ``top-route-60``,
+and the rows ``release-1.2`` are its whole sign-off runs from a clean clone
+of commit a0b46b2 (``release-1.2.rst``).

@@ -100,13 +100,16 @@ Each channel and register input keeps a buffer of its own at the port, as
 sign-off wants. As a delay cell (``HB3xp67``, ``top-route-50``) it pays
 some 16 ps of each port path's hold at FF, and one delay cell then mends
 what is left: 747 port-input buffers for 713 endpoints, against 2,461 for
-935. ``HB4`` there (``top-route-48``) gave 18 more for no gain, and lower
-ECO margins (``top-route-46`` and ``-49``) saved buffers at the cost of the
-margin that sign-off and flat timing are read against, so the margin stays
-at 7 ps. ``flow/charr_llr/port_delays.tcl`` makes the 691 buffers of the
-channel, register and ``llr_ready`` inputs ``HB3xp67`` after the tree;
-placement's repair had taken the buffer of one input away in ``top-route-51``,
-which gets a new one there.
+935. ``HB4`` there (``top-route-48``) gave 18 more at the same margin, and
+lower ECO margins (``top-route-46`` and ``-49``) saved buffers at the cost
+of the margin that sign-off and flat timing are read against.
+``flow/charr_llr/port_delays.tcl`` makes the 691 buffers of the channel,
+register and ``llr_ready`` inputs delay cells after the tree; placement's
+repair had taken the buffer of one input away in ``top-route-51``, which
+gets a new one there. The release runs of section 6 then showed that the
+ECO's own reading of the port inputs' hold was 12.3 ps better than
+sign-off's at FF, and the release has ``HB4xp67`` there, an ECO margin of
+10 ps, and the ECO's minimum port delays counted as sign-off counts them.
 
 3 Scan crossings
 ================
@@ -237,6 +240,29 @@ with one buffer a bit in each of eight placements.
   ``signoff/pending`` under the own key ``llr_bank_budgets_met``. The
   drafts move by up to 120 ps from one top to the next, and nothing in the
   top's flow holds its paths into the banks to the budgets.
+- The first release run of 1.2 (commit 8f5c844, ``top-route-57`` rebuilt
+  byte for byte at the ECO) signed the bank off and failed the top's hold:
+  -3.0 ps at FF on 46 port-input endpoints and -1.0 ps at TT on one, the
+  worst from ``ch3_data[7]`` to an input buffer entry, where the ECO had
+  kept 10 ps. A session of FF alone on the flow's parasitics read the same
+  path at +1.2 ps: the ECO times both corners in one session, where the
+  port delays count from one reference register for both, while sign-off
+  picks the register nearest the mean at each corner, and its own
+  extraction took 4 ps more. The rest of that run was stopped.
+- The second release run (commit eadb457, ``top-route-59``) took the top's
+  ECO hold margin to 20 ps with ``HB4xp67`` as the inputs' own buffers.
+  Both levels signed off (top hold +8.9 ps), but the top took 2,307 hold
+  buffers, 1,418 of them on shift paths that the higher margin padded, and
+  ``make worst-paths`` failed: its script did not read the time borrowing
+  that a path into the bank's lock-up latch reports after its slack. The
+  script now reads it (commit b39ce94).
+- The ECO now counts its minimum port delays, all of 0, from the register
+  nearest the fast corner's mean clock arrival, as sign-off does at FF
+  (``tools/routed_repair.tcl``). At its margin of 10 ps (``top-route-60``,
+  an ECO on ``top-route-59``'s routed layout) the top took 793 hold
+  buffers, 665 of them on port inputs, and ``signoff run --only
+  slack,electrical`` passed with hold at +5.1 ps and setup at +34.2 ps;
+  flat timing passed with hold at +6.4 ps. This is the top of release 1.2.
 - Not run: the top's whole sign-off on any of these trials (the release
   run gives it), power on the trials, and the router's counts and global
   routing overflow on the trials.
