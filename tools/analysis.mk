@@ -18,3 +18,7 @@ hold_classes = HOLD_LEVEL=$(1) HOLD_DB=$(2) HOLD_LIBS='$(3)' HOLD_SDC=$(4) HOLD_
 port_timing = BUDGET_LEVEL=$(1) BUDGET_DB=$(2) BUDGET_LIBS='$(3)' BUDGET_SDC=$(4) BUDGET_SPEF=$(5) \
               BUDGET_OUT=$(6) $(if $(7),BUDGET_FRAGMENT=$(7)) \
               $(PNR) scripts/port_budgets.tcl > $(6).log 2>&1 || { tail -5 $(6).log; false; }
+
+# $(call pin_paths,corner,libs,database,spef,sdc,items,output)
+pin_paths = PIN_PATH_CORNER=$(1) PIN_PATH_LIBS='$(2)' PIN_PATH_DB=$(3) PIN_PATH_SPEF=$(4) PIN_PATH_SDC=$(5) \
+            PIN_PATH_ITEMS='$(6)' $(PNR) scripts/bank_pin_paths.tcl > $(7) 2>&1 || { tail -5 $(7); false; }
