@@ -132,6 +132,32 @@ TOP_RES     := $(call orfs_results,charr_llr,$(TOP_WORK))
 BANK_VIEW_SS := $(BANK_WORK)/views/llr_bank_SS.lib
 BANK_LEF     := $(BANK_WORK)/views/llr_bank.lef
 
+# The bank as its port budgets describe it, for the top's implementation: its
+# input pins ask for the budgets' arrival windows and its outputs give the
+# budgets' clock to output, less the margins, so that the top's repair holds
+# every bank pin to the budgets in force (scripts/budget_view.py). Sign-off
+# and every own timing check keep the bank's own views.
+BANK_BUDGET_WORK  := $(BANK_WORK)/budget_views
+BUDGET_VIEW_GUARD      := 5
+BUDGET_VIEW_HOLD_GUARD := 5
+BANK_BUDGET_VIEWS := $(foreach corner,SS FF,$(BANK_BUDGET_WORK)/llr_bank_$(corner).lib)
+
+bank-budget-views: $(BANK_BUDGET_VIEWS)
+
+$(BANK_BUDGET_VIEWS) &: $(BANK_VIEWS) constraints/llr_bank.budgets.sdc $(TOP_SDC) flow/charr_llr/config.mk \
+                        scripts/budget_view.py scripts/port_budgets.py scripts/port_budgets.tcl
+	mkdir -p $(BANK_BUDGET_WORK)
+	$(foreach corner,SS FF,\
+	  { BUDGET_CORNER=$(corner) $(call port_timing,llr_bank,$(BANK_RES)/6_final.odb,$(BANK_LIBS_$(corner)),$(BANK_SDC),$(BANK_RES)/6_final.spef,$(BANK_BUDGET_WORK)/bank_$(corner).txt); } || exit 1; \
+	  python3 scripts/budget_view.py --view $(BANK_WORK)/views/llr_bank_$(corner).lib --corner $(corner) \
+	    --bank $(BANK_BUDGET_WORK)/bank_$(corner).txt --budgets constraints/llr_bank.budgets.sdc --top-sdc $(TOP_SDC) \
+	    --margin $(BUDGET_MARGIN) --hold-margin $(BUDGET_HOLD_MARGIN) \
+	    --eco-margin $(call config_value,charr_llr,ECO_SETUP_MARGIN) \
+	    --eco-hold-margin $(call config_value,charr_llr,ECO_HOLD_MARGIN) \
+	    --guard $(BUDGET_VIEW_GUARD) --hold-guard $(BUDGET_VIEW_HOLD_GUARD) --bank-sdc $(BANK_SDC) \
+	    --free scan_en --out $(BANK_BUDGET_WORK)/llr_bank_$(corner).lib > $(BANK_BUDGET_WORK)/llr_bank_$(corner).txt \
+	    || { cat $(BANK_BUDGET_WORK)/llr_bank_$(corner).txt; exit 1; };)
+
 # Units of the top keep their names, by which the floorplan places them
 TOP_KEEP    := $(basename $(notdir $(filter-out rtl/charr_llr.v rtl/clock_gate.v,$(TOP_RTL))))
 
@@ -146,7 +172,7 @@ TOP_FLOORPLAN_HOOKS := flow/common/pins.tcl flow/common/scan_swap.tcl flow/charr
                        flow/charr_llr/pins.tcl flow/charr_llr/banks.tcl flow/charr_llr/pdn.tcl
 TOP_PLACE_HOOKS     := flow/common/scan_chains.tcl flow/charr_llr/scan_stitch.tcl
 
-$(TOP_RES)/1_synth.odb: $(TOP_NET) $(TOP_SDC) $(BANK_VIEWS) flow/charr_llr/config.mk $(TECH_LEF_COPY)
+$(TOP_RES)/1_synth.odb: $(TOP_NET) $(TOP_SDC) $(BANK_VIEWS) $(BANK_BUDGET_VIEWS) flow/charr_llr/config.mk $(TECH_LEF_COPY)
 	mkdir -p $(TOP_RES)
 	cp $(TOP_NET) $(TOP_RES)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RES)/1_2_yosys.sdc
@@ -172,7 +198,7 @@ $(TOP_WORK)/floorplan.def: $(TOP_RES)/2_floorplan.odb
 # Clock tree, routing with antenna repair and fill, then the ECO on the routed
 # database, as at the bank. The tree builder takes the top's registers and
 # gates, and the banks' clock pins get a trunk of their own.
-.PHONY: cts-top route-top eco-top final-top
+.PHONY: cts-top route-top eco-top final-top bank-budget-views
 
 TOP_CTS_HOOKS := flow/charr_llr/clock_tree.tcl flow/charr_llr/clock_gates.tcl flow/common/gate_copies.tcl flow/charr_llr/post_cts.tcl \
                  flow/charr_llr/clock_banks.tcl flow/charr_llr/clock_balance.tcl flow/common/scan_reorder.tcl flow/charr_llr/port_delays.tcl
@@ -187,12 +213,12 @@ $(TOP_RES)/5_1_grt.odb: $(TOP_RES)/4_cts.odb flow/charr_llr/fastroute.tcl
 $(TOP_RES)/5_3_fillcell.odb: $(TOP_RES)/5_1_grt.odb
 	$(call orfs,charr_llr,$(TOP_WORK),do-5_2_route do-5_3_fillcell)
 
-# The ECO times the banks by their view at each corner. A repair of the
+# The ECO times the banks by their budget view at each corner. A repair of the
 # extracted layout followed by one detailed route of every touched net did not
 # converge at the top (top-route-8), so the top's ECO repairs and routes round
 # by round and undoes a round that makes things worse (tools/routed_repair.tcl).
-$(TOP_RES)/5_4_eco.odb: export ECO_BANK_SLOW := $(BANK_WORK)/views/llr_bank_SS.lib
-$(TOP_RES)/5_4_eco.odb: export ECO_BANK_FAST := $(BANK_WORK)/views/llr_bank_FF.lib
+$(TOP_RES)/5_4_eco.odb: export ECO_BANK_SLOW := $(BANK_BUDGET_WORK)/llr_bank_SS.lib
+$(TOP_RES)/5_4_eco.odb: export ECO_BANK_FAST := $(BANK_BUDGET_WORK)/llr_bank_FF.lib
 $(TOP_RES)/5_4_eco.odb: $(TOP_RES)/5_3_fillcell.odb tools/routed_repair.tcl
 	$(call routed_repair,charr_llr,$(TOP_WORK)/eco1,$(TOP_SDC),$(TOP_VT),,$<,$@)
 

@@ -52,7 +52,13 @@ set_load 5 [all_outputs]
 source [file join [file dirname [info script]] llr_bank.budgets.sdc]
 
 set shift_part 4000
-set inputs  [get_ports {in_valid in_data* in_slot* in_plane* in_word* cmd_* cfg_* emit_hold rst_n scan_in*}]
+set inputs  [get_ports {in_valid in_data* in_slot* in_plane* in_word* cmd_* cfg_* emit_hold rst_n}]
 set outputs [all_outputs]
 set_input_delay  {*}$outside -max $shift_part $inputs
 set_output_delay {*}$outside -max $shift_part $outputs
+
+# The first bank of each chain takes its scan input straight from the top's
+# scan port, which already gives the chip 4 ns of the period, and the top's
+# wire to the bank takes up to 430 ps more. That bank keeps the last 5 ns.
+set scan_in_part 5000
+set_input_delay  {*}$outside -max $scan_in_part [get_ports {scan_in*}]

@@ -4,7 +4,7 @@
 
 include tools/analysis.mk
 
-.PHONY: hold-classes hold-classes-bad port-budgets port-budgets-bad budgets-met budgets-met-bad
+.PHONY: hold-classes hold-classes-bad port-budgets port-budgets-bad budget-contract budgets-met budgets-met-bad
 
 ANALYSIS_WORK := $(BUILD)/analysis
 
@@ -156,6 +156,28 @@ port-budgets-bad: port-budgets
 	@echo "the analysis failed on the renamed pin, the wrong view, both changed trials, the mixed corners and the wrong parasitics, as it must"
 
 # ------------------------------------------------------------------------------
+# Budgets in force
+# ------------------------------------------------------------------------------
+
+# Fixed once for release 1.3, before the bank is hardened: for each bus the
+# higher maximum and the lower minimum of release 1.2's budgets and of the
+# drafts of its final top, both of which the 1.2 layouts met but for rst_n's
+# minimum at the bank (2.8 ps at FF), which the bank's own hold repair mends.
+# The ingress data keeps its budget of release 1.2: the bank had 4.9 ps of
+# room above its maximum and 2.8 ps below the draft's minimum at FF, and the
+# draft's lower maximum crowded the top's crossbar (top-route-61).
+# Both inputs are kept as written (constraints/budgets/).
+BUDGET_CONTRACT_IN   := constraints/budgets/llr_bank.budgets-1.2.sdc
+BUDGET_CONTRACT_TOP  := constraints/budgets/llr_bank.drafts-top-route-60.json
+BUDGET_CONTRACT_RUN  := top-route-51 and top-route-52 (the budgets of release 1.2) and of top-route-60 on bank-route-31 (release 1.2), the looser of each pair but for the ingress data, which keeps release 1.2's
+
+budget-contract:
+	mkdir -p $(BUDGET_WORK)
+	python3 scripts/port_budgets.py contract --in-force $(BUDGET_CONTRACT_IN) --drafts $(BUDGET_CONTRACT_TOP) \
+	  --config signoff/llr_bank.toml --json $(BUDGET_WORK)/contract.json --sdc constraints/llr_bank.budgets.sdc \
+	  --toml $(BUDGET_WORK)/contract.toml --run "$(BUDGET_CONTRACT_RUN)" --keep in_data
+
+# ------------------------------------------------------------------------------
 # The bank against the budgets derived from the final top
 # ------------------------------------------------------------------------------
 
@@ -165,7 +187,25 @@ budgets_met = grep -q '^NOTE  the bank meets every budget$$' $(1) \
                 && echo "PASS  the bank meets every maximum and minimum budget derived from the layouts read" \
                 || { grep '^NOTE  the bank misses' $(1); echo "FAIL  the bank misses budgets derived from the layouts read"; false; }
 
+# The top's side of each bank pin: its arrivals and requirements at SS and FF,
+# in both modes, against the budgets in force less the margins. In scan shift
+# the bank's maximum budgets give way to one share of the shift period.
+TOP_SHIFT_SDC     := constraints/charr_llr.shift.sdc
+BANK_SHIFT_SHARE   = $(shell sed -n 's/^set shift_part \([0-9]*\)$$/\1/p' constraints/llr_bank.shift.sdc)
+BANK_SCAN_IN_SHARE = $(shell sed -n 's/^set scan_in_part \([0-9]*\)$$/\1/p' constraints/llr_bank.shift.sdc)
+top_shift_pins     = BUDGET_CORNER=$(1) $(call port_timing,charr_llr,$(ANALYSIS_TOP_RES)/6_final.odb,$(TOP_LIBS_$(1)),$(TOP_SHIFT_SDC),$(ANALYSIS_TOP_RES)/6_final.spef,$(2))
+
+# $(call top_side,budgets,report[,sessions left out])
+top_side = python3 scripts/port_budgets.py top-side --budgets $(1) --shift-max $(BANK_SHIFT_SHARE) \
+             --shift-max-for 'scan_in*=$(BANK_SCAN_IN_SHARE)' \
+             --margin $(BUDGET_MARGIN) --hold-margin $(BUDGET_HOLD_MARGIN) --report $(2) \
+             $(foreach session,$(filter-out $(3),func,SS func,FF shift,SS shift,FF),--session $(session),$(if $(filter func,$(word 1,$(subst $(comma), ,$(session)))),$(BUDGET_WORK)/top_pins_$(lastword $(subst $(comma), ,$(session))).tsv,$(BUDGET_WORK)/top_shift_$(lastword $(subst $(comma), ,$(session))).tsv),$(BUDGET_WORK)/bank_room_$(lastword $(subst $(comma), ,$(session))).txt)
+
 budgets-met: port-budgets
+	test -n "$(BANK_SHIFT_SHARE)" -a -n "$(BANK_SCAN_IN_SHARE)" || { echo "FAIL  no shift shares in constraints/llr_bank.shift.sdc"; exit 1; }
+	$(call top_shift_pins,SS,$(BUDGET_WORK)/top_shift_SS.tsv)
+	$(call top_shift_pins,FF,$(BUDGET_WORK)/top_shift_FF.tsv)
+	$(call top_side,constraints/llr_bank.budgets.sdc,$(ANALYSIS_WORK)/budgets_top_side.txt)
 	$(call budgets_met,$(ANALYSIS_WORK)/port_budgets.txt)
 
 # A report whose bank misses a minimum, and no report at all, must both fail
@@ -176,4 +216,15 @@ budgets-met-bad:
 	grep -q '^Minimum side' $(BUDGET_WORK)/bad/port_budgets_miss.txt || { echo "no report to change"; exit 1; }
 	! { $(call budgets_met,$(BUDGET_WORK)/bad/port_budgets_miss.txt); } || { echo "the check took a bank that misses a minimum"; exit 1; }
 	! { $(call budgets_met,$(BUDGET_WORK)/bad/no_report.txt); } || { echo "the check passed without a report"; exit 1; }
-	@echo "the check failed on the missed minimum and on the missing report, as it must"
+	sed 's/-max [0-9]* *\(\[get_ports {in_data\*}\]\)/-max 100 \1/; s/-min -\{0,1\}[0-9]* *\(\[get_ports {rst_n}\]\)/-min 500 \1/' \
+	  constraints/llr_bank.budgets.sdc > $(BUDGET_WORK)/bad/tight.sdc
+	test $$(diff constraints/llr_bank.budgets.sdc $(BUDGET_WORK)/bad/tight.sdc | grep -c '^>') -eq 2 || { echo "no budget was changed"; exit 1; }
+	! $(call top_side,$(BUDGET_WORK)/bad/tight.sdc,$(BUDGET_WORK)/bad/top_side_tight.txt) > $(BUDGET_WORK)/bad/tight.log 2>&1 \
+	  || { echo "the top's side passed under budgets that it misses"; exit 1; }
+	grep -q '^FAIL  in_data at SS in func: .* above the budget less the margin' $(BUDGET_WORK)/bad/tight.log \
+	  && grep -q '^FAIL  rst_n at FF in func: .* below the budget plus the margin' $(BUDGET_WORK)/bad/tight.log \
+	  || { cat $(BUDGET_WORK)/bad/tight.log; echo "the top's side did not name both misses"; exit 1; }
+	! $(call top_side,constraints/llr_bank.budgets.sdc,$(BUDGET_WORK)/bad/top_side_lost.txt,func$(comma)FF) > $(BUDGET_WORK)/bad/lost.log 2>&1 \
+	  || { echo "the top's side passed without the fast functional session"; exit 1; }
+	grep -q '^FAIL  no session of func at FF' $(BUDGET_WORK)/bad/lost.log || { cat $(BUDGET_WORK)/bad/lost.log; exit 1; }
+	@echo "the check failed on the missed minimum, the missing report, both missed windows at the top and the missing session, as it must"

@@ -2,7 +2,7 @@
 # paths.mk - worst setup and hold paths of each level at sign-off
 # ==============================================================================
 
-.PHONY: worst-paths worst-paths-bad
+.PHONY: worst-paths worst-paths-bad bank-pin-paths
 
 # Sign-off writes each level's reports to its default folder, as make signoff
 # runs it. Nothing here starts a sign-off run.
@@ -33,3 +33,11 @@ worst-paths-bad:
 	  test $$status -ne 0 && grep -q '^FAIL  llr_bank: .*: no timing folder' $(PATHS_BAD)/missing.log \
 	    || { echo "the list was made without a timing folder"; exit 1; }
 	@echo "the list failed on the cut report and on the missing folder, as it must"
+
+# The top's paths into the bank pins whose budgets moved most between tops:
+# the reset and the ingress ready at FF, the die select and the LLR words at SS
+bank-pin-paths:
+	mkdir -p $(ANALYSIS_WORK)
+	$(call pin_paths,FF,$(TOP_FAST_LIBS),$(ANALYSIS_TOP_RES)/6_final.odb,$(ANALYSIS_TOP_RES)/6_final.spef,$(TOP_SDC),min rst_n min in_ready,$(ANALYSIS_WORK)/bank_pin_paths_FF.txt)
+	$(call pin_paths,SS,$(TOP_SLOW_LIBS),$(ANALYSIS_TOP_RES)/6_final.odb,$(ANALYSIS_TOP_RES)/6_final.spef,$(TOP_SDC),max cmd_die* max llr_data*,$(ANALYSIS_WORK)/bank_pin_paths_SS.txt)
+	grep -hE '^===|^Startpoint|^Endpoint|slack \(' $(ANALYSIS_WORK)/bank_pin_paths_FF.txt $(ANALYSIS_WORK)/bank_pin_paths_SS.txt

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import fnmatch
 import json
 import math
 import re
@@ -366,12 +367,12 @@ def budgets(args):
     write_toml(args.toml, args.config, summary)
 
 
-def write_sdc(path, summary):
+def write_sdc(path, summary, target="make port-budgets"):
     rule = "# " + "-" * 78
-    note = ("Written by scripts/port_budgets.py (make port-budgets) from the routed timing of %s, with a "
+    note = ("Written by scripts/port_budgets.py (%s) from the routed timing of %s, with a "
             "margin of %d ps on the maximum side and %d ps on the minimum side; edits are lost when it is "
             "written again. It replaces the single share of the functional constraints, so that no port gets "
-            "a second delay." % (summary["run"], summary["margin"], summary["hold_margin"]))
+            "a second delay." % (target, summary["run"], summary["margin"], summary["hold_margin"]))
     lines = ["# " + "=" * 78, "# llr_bank.budgets.sdc - bank port budgets from the top's routed timing",
              "# " + "=" * 78, ""]
     lines += ["# " + line for line in textwrap.wrap(note, 76, break_on_hyphens=False)]
@@ -389,7 +390,7 @@ def write_sdc(path, summary):
         handle.write("\n".join(lines) + "\n")
 
 
-def write_toml(path, config, summary):
+def write_toml(path, config, summary, target="make port-budgets"):
     with open(config, "rb") as handle:
         entries = tomllib.load(handle).get("timing", {}).get("port", [])
     base = [entry for entry in entries if entry.get("name") == "*" and "func" in entry.get("modes", [])]
@@ -426,7 +427,7 @@ def write_toml(path, config, summary):
         return "[%s, %s]" % (seconds(highest[side]), seconds(lowest[side]))
 
     note = ("Port budgets of the partition from the routed timing of %s, written by scripts/port_budgets.py "
-            "(make port-budgets). Every named entry is tighter than the entry for every port." % summary["run"])
+            "(%s). Every named entry is tighter than the entry for every port." % (summary["run"], target))
     lines = ["# " + line for line in textwrap.wrap(note, 76, break_on_hyphens=False)]
     lines += [
         "[[timing.port]]",
@@ -711,6 +712,207 @@ def combine(args):
     write_toml(args.toml, args.config, combined)
 
 
+# ------------------------------------------------------------------------------
+# Budgets in force
+# ------------------------------------------------------------------------------
+
+BUDGET_LINE = re.compile(r"^set_(input|output)_delay\s+\{\*\}\$outside\s+-(max|min)\s+(-?\d+(?:\.\d+)?)\s+"
+                         r"\[get_ports \{([^}]+)\}\]\s*$")
+
+
+def read_budgets(path):
+    """Maximum and minimum budget of each bus of a budget SDC, by pattern."""
+    budgets = {}
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if not text.startswith("set_input_delay") and not text.startswith("set_output_delay"):
+                continue
+            found = BUDGET_LINE.match(text)
+            if not found:
+                raise Failure("%s: unreadable budget line %r" % (path, text))
+            kind, side, value, pattern = found.groups()
+            entry = budgets.setdefault(pattern, dict(direction="input" if kind == "input" else "output"))
+            if side in entry:
+                raise Failure("%s: %s has two -%s budgets" % (path, pattern, side))
+            entry[side] = float(value)
+    for pattern, entry in budgets.items():
+        if "max" not in entry or "min" not in entry:
+            raise Failure("%s: %s lacks a maximum or a minimum" % (path, pattern))
+    if not budgets:
+        raise Failure("%s: no budget" % path)
+    return budgets
+
+
+def budget_of(budgets, pin, direction):
+    found = [entry for pattern, entry in budgets.items()
+             if fnmatch.fnmatchcase(pin, pattern) and entry["direction"] == direction]
+    if len(found) > 1:
+        raise Failure("%s matches %d budgets" % (pin, len(found)))
+    return found[0] if found else None
+
+
+def contract(args):
+    """Budgets fixed once: the looser of those in force and one top's drafts."""
+    budgets = read_budgets(args.in_force)
+    with open(args.drafts) as handle:
+        summary = json.load(handle)
+    buses = []
+    seen = set()
+    for entry in summary["buses"]:
+        entry = dict(entry)
+        force = budgets.get(entry["pattern"])
+        if force is None or force["direction"] != entry["direction"]:
+            raise Failure("%s has no budget in force for %s (%s)" % (args.in_force, entry["pattern"],
+                                                                     entry["direction"]))
+        seen.add(entry["pattern"])
+        entry["in_force"] = [force["max"], force["min"]]
+        entry["drafted"] = [entry["budget"], entry["min_budget"]]
+        if entry["bus"] in args.keep:
+            entry["budget"], entry["min_budget"] = int(force["max"]), int(force["min"])
+        else:
+            entry["budget"] = max(entry["budget"], int(force["max"]))
+            entry["min_budget"] = min(entry["min_budget"], int(force["min"]))
+        buses.append(entry)
+    missing = sorted(set(budgets) - seen)
+    if missing:
+        raise Failure("the drafts of %s hold no bus for %s" % (args.drafts, ", ".join(missing)))
+    fixed = dict(summary, buses=buses, run=args.run)
+    with open(args.json, "w") as handle:
+        json.dump(fixed, handle, indent=1)
+    write_sdc(args.sdc, fixed, target="make budget-contract")
+    write_toml(args.toml, args.config, fixed, target="make budget-contract")
+
+    # The sign-off configuration ends with the entries written here
+    with open(args.config) as handle:
+        config = handle.read()
+    start = config.find("# Port budgets of the partition")
+    if start < 0:
+        raise Failure("%s has no port budget entries to replace" % args.config)
+    with open(args.toml) as handle:
+        entries = handle.read()
+    with open(args.config, "w") as handle:
+        handle.write(config[:start] + entries)
+    for entry in buses:
+        print("%-12s %-3s max %4d (in force %4d, drafted %4d)  min %4d (in force %4d, drafted %4d)"
+              % (entry["bus"], SIDES[entry["direction"]], entry["budget"], entry["in_force"][0],
+                 entry["drafted"][0], entry["min_budget"], entry["in_force"][1], entry["drafted"][1]))
+
+
+# ------------------------------------------------------------------------------
+# The top's side of each bank pin
+# ------------------------------------------------------------------------------
+
+def top_side(args):
+    """Each bank pin of a top against the budgets in force, less the margins."""
+    budgets = read_budgets(args.budgets)
+    sessions = []
+    for item in args.session:
+        fields = item.split(",")
+        if len(fields) != 4:
+            raise Failure("session %r is not mode,corner,top file,bank file" % item)
+        sessions.append(fields)
+    modes = {mode for mode, _, _, _ in sessions}
+    corners = {corner for _, corner, _, _ in sessions}
+    for mode in modes:
+        for corner in corners:
+            if not any(m == mode and c == corner for m, c, _, _ in sessions):
+                raise Failure("no session of %s at %s" % (mode, corner))
+
+    misses = []
+    lines = ["The top's side of each bank pin against the budgets of %s" % args.budgets,
+             "Maximum side: the budget less %.1f ps; minimum side: the budget plus %.1f ps."
+             % (args.margin, args.hold_margin),
+             "Inputs count the top's arrival, outputs the top's requirement, from the bank's reference register, "
+             "as the drafts do.", ""]
+    header = "%-6s %-3s %-12s %-3s %9s %9s %-24s %9s %9s %-24s" % (
+        "mode", "cor", "bus", "dir", "max", "limit", "worst pin", "min", "limit", "worst pin")
+    lines += [header]
+    for mode, corner, top_path, bank_path in sessions:
+        bank, _ = key_values(bank_path, corner)
+        top, rows = top_pins(top_path, corner)
+        reference_early, reference_late = (float(value) for value in bank["reference"][1:3])
+        period = top["period"]
+        shift_max = None if mode == args.main_mode else args.shift_max
+        worst = {}
+        unbudgeted = set()
+        untimed = defaultdict(int)
+        for row in rows:
+            budget = budget_of(budgets, row["pin"], row["direction"])
+            if budget is None:
+                unbudgeted.add(bus_of(row["pin"]))
+                continue
+            bus = bus_of(row["pin"])
+            entry = worst.setdefault((bus, row["direction"]), dict(max=None, min=None, max_at="-", min_at="-",
+                                                                    budget=budget))
+            where = "%s/%s" % (row["bank"], row["pin"])
+            clock = (row["clock_early"] + row["clock_late"]) / 2
+            if row["arrival"] is None:
+                untimed[(bus, "max")] += 1
+            else:
+                if row["direction"] == "input":
+                    figure = row["arrival"] - clock - reference_late
+                else:
+                    figure = period - top["uncertainty"] - (row["required"] - clock) + reference_early
+                if entry["max"] is None or figure > entry["max"]:
+                    entry["max"], entry["max_at"] = figure, where
+            if row["hold_time"] is None:
+                untimed[(bus, "min")] += 1
+            else:
+                if row["direction"] == "input":
+                    figure = row["hold_time"] - row["clock_late"] - reference_early
+                else:
+                    figure = reference_late - (row["hold_time"] - row["clock_early"] - top["hold_uncertainty"])
+                if entry["min"] is None or figure < entry["min"]:
+                    entry["min"], entry["min_at"] = figure, where
+        for (bus, direction), entry in sorted(worst.items()):
+            budget = entry["budget"]
+            if shift_max is None:
+                top_limit = budget["max"] - args.margin
+            else:
+                shares = [float(value) for pattern, value in (item.split("=") for item in args.shift_max_for)
+                          if fnmatch.fnmatchcase(bus, pattern)]
+                top_limit = (shares[0] if shares else shift_max) - args.margin
+            low_limit = budget["min"] + args.hold_margin
+            if mode == args.main_mode and (untimed[(bus, "max")] or untimed[(bus, "min")]):
+                misses.append("%s at %s in %s: %d pins without a setup path and %d without a hold path"
+                              % (bus, corner, mode, untimed[(bus, "max")], untimed[(bus, "min")]))
+            if entry["max"] is not None and entry["max"] > top_limit + 1e-6:
+                misses.append("%s at %s in %s: %.1f ps at %s above the budget less the margin, %.1f ps"
+                              % (bus, corner, mode, entry["max"], entry["max_at"], top_limit))
+            if entry["min"] is not None and entry["min"] < low_limit - 1e-6:
+                misses.append("%s at %s in %s: %.1f ps at %s below the budget plus the margin, %.1f ps"
+                              % (bus, corner, mode, entry["min"], entry["min_at"], low_limit))
+
+            def shown(value):
+                return "-" if value is None else "%.1f" % value
+            lines.append("%-6s %-3s %-12s %-3s %9s %9.1f %-24s %9s %9.1f %-24s" % (
+                mode, corner, bus, SIDES[direction], shown(entry["max"]), top_limit, entry["max_at"],
+                shown(entry["min"]), low_limit, entry["min_at"]))
+        if mode != args.main_mode:
+            for (bus, side), count in sorted(untimed.items()):
+                lines.append("NOTE  %s: %d pins of %s have no %s path at %s" % (mode, count, bus,
+                                                                               "setup" if side == "max" else "hold",
+                                                                               corner))
+        if unbudgeted:
+            lines.append("NOTE  %s at %s: no budget, not judged: %s" % (mode, corner, ", ".join(sorted(unbudgeted))))
+    missing = [pattern for pattern, entry in budgets.items()
+               if not any(fnmatch.fnmatchcase(row["pin"], pattern) for row in rows)]
+    if missing:
+        misses.append("budgets with no bank pin at the top: %s" % ", ".join(sorted(missing)))
+    lines.append("")
+    for miss in misses:
+        lines.append("FAIL  %s" % miss)
+    if not misses:
+        lines.append("PASS  the top holds every bank pin to the budgets in force, less the margins, in %s at %s"
+                     % (" and ".join(sorted(modes)), " and ".join(sorted(corners))))
+    with open(args.report, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    if misses:
+        raise Failure("the top misses %d budget windows" % len(misses))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Bank port budgets from the top's routed timing")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -748,12 +950,34 @@ def main():
     third.add_argument("--sdc", required=True)
     third.add_argument("--toml", required=True)
     third.add_argument("--run", required=True)
+    fourth = commands.add_parser("contract")
+    fourth.add_argument("--in-force", required=True)
+    fourth.add_argument("--drafts", required=True)
+    fourth.add_argument("--config", required=True)
+    fourth.add_argument("--json", required=True)
+    fourth.add_argument("--sdc", required=True)
+    fourth.add_argument("--toml", required=True)
+    fourth.add_argument("--run", required=True)
+    fourth.add_argument("--keep", nargs="*", default=[])
+    fifth = commands.add_parser("top-side")
+    fifth.add_argument("--budgets", required=True)
+    fifth.add_argument("--session", action="append", required=True)
+    fifth.add_argument("--main-mode", default="func")
+    fifth.add_argument("--shift-max", type=float, required=True)
+    fifth.add_argument("--shift-max-for", action="append", default=[])
+    fifth.add_argument("--margin", type=float, required=True)
+    fifth.add_argument("--hold-margin", type=float, required=True)
+    fifth.add_argument("--report", required=True)
     args = parser.parse_args()
     try:
         if args.command == "budgets":
             budgets(args)
         elif args.command == "combine":
             combine(args)
+        elif args.command == "contract":
+            contract(args)
+        elif args.command == "top-side":
+            top_side(args)
         else:
             report(args)
     except (Failure, OSError, ValueError, KeyError) as error:

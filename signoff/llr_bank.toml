@@ -42,14 +42,16 @@ names  = ["scan_lockup_*"]
 reason = "each chain ends in a lock-up latch, open while the clock is low, that holds the scan output for half a shift period into the top's scan cells"
 
 # Port budgets of the partition from the routed timing of top-route-51 and
-# top-route-52, the stricter of each pair, written by scripts/port_budgets.py
-# (make port-budgets). Every named entry is tighter than the entry for every
+# top-route-52 (the budgets of release 1.2) and of top-route-60 on
+# bank-route-31 (release 1.2), the looser of each pair but for the ingress
+# data, which keeps release 1.2's, written by scripts/port_budgets.py (make
+# budget-contract). Every named entry is tighter than the entry for every
 # port.
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.035, 0.415]
-output_ns = [0.005, 0.290]
+input_ns  = [0.035, 0.450]
+output_ns = [-0.005, 0.295]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
@@ -61,7 +63,7 @@ input_ns  = [-0.015, 0.680]
 [[timing.port]]
 name      = "in_plane*"
 modes     = ["func"]
-input_ns  = [-0.005, 0.540]
+input_ns  = [-0.005, 0.580]
 
 [[timing.port]]
 name      = "in_slot*"
@@ -71,12 +73,12 @@ input_ns  = [-0.005, 0.545]
 [[timing.port]]
 name      = "in_valid"
 modes     = ["func"]
-input_ns  = [-0.005, 0.415]
+input_ns  = [-0.020, 0.540]
 
 [[timing.port]]
 name      = "in_word*"
 modes     = ["func"]
-input_ns  = [0.000, 0.550]
+input_ns  = [0.000, 0.585]
 
 [[timing.port]]
 name      = "cmd_die*"
@@ -96,22 +98,22 @@ input_ns  = [0.035, 0.690]
 [[timing.port]]
 name      = "cmd_slot*"
 modes     = ["func"]
-input_ns  = [0.025, 0.690]
+input_ns  = [0.025, 0.730]
 
 [[timing.port]]
 name      = "cmd_valid"
 modes     = ["func"]
-input_ns  = [0.010, 0.590]
+input_ns  = [0.010, 0.645]
 
 [[timing.port]]
 name      = "cfg_addr*"
 modes     = ["func"]
-input_ns  = [0.005, 0.710]
+input_ns  = [0.000, 0.710]
 
 [[timing.port]]
 name      = "cfg_data*"
 modes     = ["func"]
-input_ns  = [0.020, 0.740]
+input_ns  = [0.015, 0.740]
 
 [[timing.port]]
 name      = "cfg_valid"
@@ -121,17 +123,17 @@ input_ns  = [0.020, 0.645]
 [[timing.port]]
 name      = "emit_hold"
 modes     = ["func"]
-input_ns  = [0.015, 0.550]
+input_ns  = [0.005, 0.550]
 
 [[timing.port]]
 name      = "rst_n"
 modes     = ["func"]
-input_ns  = [-0.010, 0.450]
+input_ns  = [-0.025, 0.450]
 
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [0.000, 0.555]
+input_ns  = [-0.005, 0.560]
 
 [[timing.port]]
 name      = "in_ready"
@@ -141,7 +143,7 @@ output_ns = [-0.075, 0.475]
 [[timing.port]]
 name      = "llr_data*"
 modes     = ["func"]
-output_ns = [-0.110, 0.395]
+output_ns = [-0.115, 0.395]
 
 [[timing.port]]
 name      = "llr_valid"
@@ -151,12 +153,12 @@ output_ns = [-0.025, 0.705]
 [[timing.port]]
 name      = "hist_count*"
 modes     = ["func"]
-output_ns = [-0.095, 0.340]
+output_ns = [-0.110, 0.340]
 
 [[timing.port]]
 name      = "hist_valid"
 modes     = ["func"]
-output_ns = [0.005, 0.610]
+output_ns = [-0.015, 0.610]
 
 [[timing.port]]
 name      = "slot_full*"
@@ -166,13 +168,13 @@ output_ns = [-0.005, 0.745]
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [-0.045, 0.290]
+output_ns = [-0.070, 0.295]
 
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
 input_ns  = [0.035, 4.000]
-output_ns = [0.005, 4.000]
+output_ns = [-0.005, 4.000]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
@@ -194,7 +196,7 @@ input_ns  = [-0.005, 4.000]
 [[timing.port]]
 name      = "in_valid"
 modes     = ["shift"]
-input_ns  = [-0.005, 4.000]
+input_ns  = [-0.020, 4.000]
 
 [[timing.port]]
 name      = "in_word*"
@@ -224,12 +226,12 @@ input_ns  = [0.010, 4.000]
 [[timing.port]]
 name      = "cfg_addr*"
 modes     = ["shift"]
-input_ns  = [0.005, 4.000]
+input_ns  = [0.000, 4.000]
 
 [[timing.port]]
 name      = "cfg_data*"
 modes     = ["shift"]
-input_ns  = [0.020, 4.000]
+input_ns  = [0.015, 4.000]
 
 [[timing.port]]
 name      = "cfg_valid"
@@ -239,17 +241,17 @@ input_ns  = [0.020, 4.000]
 [[timing.port]]
 name      = "emit_hold"
 modes     = ["shift"]
-input_ns  = [0.015, 4.000]
+input_ns  = [0.005, 4.000]
 
 [[timing.port]]
 name      = "rst_n"
 modes     = ["shift"]
-input_ns  = [-0.010, 4.000]
+input_ns  = [-0.025, 4.000]
 
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["shift"]
-input_ns  = [0.000, 4.000]
+input_ns  = [-0.005, 4.000]
 
 [[timing.port]]
 name      = "in_ready"
@@ -259,7 +261,7 @@ output_ns = [-0.075, 4.000]
 [[timing.port]]
 name      = "llr_data*"
 modes     = ["shift"]
-output_ns = [-0.110, 4.000]
+output_ns = [-0.115, 4.000]
 
 [[timing.port]]
 name      = "llr_valid"
@@ -269,14 +271,14 @@ output_ns = [-0.025, 4.000]
 [[timing.port]]
 name      = "hist_count*"
 modes     = ["shift"]
-output_ns = [-0.095, 4.000]
+output_ns = [-0.110, 4.000]
 
 [[timing.port]]
-name      = "slot_full*"
+name      = "hist_valid"
 modes     = ["shift"]
-output_ns = [-0.005, 4.000]
+output_ns = [-0.015, 4.000]
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["shift"]
-output_ns = [-0.045, 4.000]
+output_ns = [-0.070, 4.000]

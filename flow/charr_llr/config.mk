@@ -25,11 +25,14 @@ export LEVEL_SDC       = $(SDC_FILE)
 export ASAP7_USE_VT    = RVT LVT
 export CORNER          = WC
 export CORNERS         = slow fast
+# The flow times the banks by their budget views, which hold the top to the
+# budgets in force; the tree's balance reads the bank's own view.
 export BANK_VIEWS      = $(PROJECT_ROOT)/build/llr_bank/views
+export BANK_BUDGETS    = $(PROJECT_ROOT)/build/llr_bank/budget_views
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/llr_bank.lef
-export ADDITIONAL_LIBS = $(BANK_VIEWS)/llr_bank_SS.lib
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/llr_bank_SS.lib
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/llr_bank_FF.lib
+export ADDITIONAL_LIBS = $(BANK_BUDGETS)/llr_bank_SS.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(BANK_BUDGETS)/llr_bank_SS.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(BANK_BUDGETS)/llr_bank_FF.lib
 
 # ------------------------------------------------------------------------------
 # Floorplan
