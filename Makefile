@@ -49,7 +49,7 @@ $(TECH_LEF_COPY): $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 # Layout stages; each keeps its database, so a run restarts where its inputs changed
 BANK_FLOORPLAN_HOOKS := flow/common/outline.tcl flow/common/pins.tcl flow/common/scan_swap.tcl \
-                        flow/llr_bank/pins.tcl flow/llr_bank/macros.tcl flow/llr_bank/pdn.tcl
+                        flow/llr_bank/pins.tcl flow/llr_bank/macros.tcl flow/llr_bank/pdn.tcl flow/common/spares.tcl
 BANK_PLACE_HOOKS     := flow/common/scan_chains.tcl flow/common/scan_stitch.tcl
 
 $(BANK_RES)/1_synth.odb: $(BANK_NET) $(BANK_SDC) $(BANK_BUDGETS) flow/llr_bank/config.mk $(TECH_LEF_COPY)
@@ -143,7 +143,7 @@ $(TOP_NET): $(TOP_RTL) $(TOP_SDC) $(BANK_VIEWS) tools/synth.tcl tools/flow.mk fl
 
 TOP_FLOORPLAN_HOOKS := flow/common/pins.tcl flow/common/scan_swap.tcl flow/charr_llr/units.tcl \
                        flow/charr_llr/outline.tcl flow/charr_llr/floorplan_figures.tcl \
-                       flow/charr_llr/pins.tcl flow/charr_llr/banks.tcl flow/charr_llr/pdn.tcl
+                       flow/charr_llr/pins.tcl flow/charr_llr/banks.tcl flow/charr_llr/pdn.tcl flow/common/spares.tcl
 TOP_PLACE_HOOKS     := flow/common/scan_chains.tcl flow/charr_llr/scan_stitch.tcl
 
 $(TOP_RES)/1_synth.odb: $(TOP_NET) $(TOP_SDC) $(BANK_VIEWS) flow/charr_llr/config.mk $(TECH_LEF_COPY)
@@ -347,11 +347,12 @@ TOP_FINAL_NET  := $(TOP_RES)/6_final.v
 
 $(CHECK_WORK)/llr_bank.chains: $(BANK_FINAL_NET) scripts/scan_chains.py
 	mkdir -p $(dir $@)
-	python3 scripts/scan_chains.py $< --chains $(call config_value,llr_bank,SCAN_CHAINS) --output $@
+	python3 scripts/scan_chains.py $< --chains $(call config_value,llr_bank,SCAN_CHAINS) \
+	  --spare-prefix $(SPARE_PREFIX) --output $@
 
 $(CHECK_WORK)/charr_llr.chains: $(TOP_FINAL_NET) $(CHECK_WORK)/llr_bank.chains scripts/scan_chains.py
 	python3 scripts/scan_chains.py $< --chains $(call config_value,charr_llr,SCAN_CHAINS) \
-	  --partition llr_bank --partition-chains $(CHECK_WORK)/llr_bank.chains --output $@
+	  --spare-prefix $(SPARE_PREFIX) --partition llr_bank --partition-chains $(CHECK_WORK)/llr_bank.chains --output $@
 
 # $(call scan_shift,log,defines,netlists,chain file)
 define scan_shift
@@ -672,6 +673,7 @@ clock-arrival-bad:
 	test $$(grep -c '^FAIL' $(FLAT_WORK)/bad/arrival.txt) -eq $(ARRIVAL_CHECKS) || { echo "not every limit failed"; exit 1; }
 	@echo "the check failed on the tightened limits, as it must"
 
+include make/spares.mk
 include make/handoff.mk
 
 include make/latency.mk

@@ -49,6 +49,10 @@ proc is_physical {master} {
                   || [string match TAPCELL* [$master getName]]}]
 }
 
+proc is_spare {inst} {
+    return [string match $::env(SPARE_PREFIX)* [$inst getName]]
+}
+
 proc macros {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -67,7 +71,7 @@ if {$::env(CHECK_STAGE) eq "floorplan"} {
     set area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {![is_physical $master]} {
+        if {![is_physical $master] && ![is_spare $inst]} {
             set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
         }
     }
@@ -393,6 +397,9 @@ set scan_cells 0
 set plain_flops {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
+    if {[is_spare $inst]} {
+        continue
+    }
     if {[string match SDFH* $name]} {
         incr scan_cells
     } elseif {[string match DFF* $name]} {

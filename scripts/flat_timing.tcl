@@ -196,8 +196,16 @@ set quiet_ports {clk scan_en}
 set in_bank {^u_bank\d+/}
 set gate_pins [get_pins -of_objects [get_cells -hierarchical * -filter "is_clock_gate == 1"] \
                    -filter "direction == input && is_clock == 0"]
+# Spare cells, whose clock pins are tied, start and end nothing
+proc spare_pin {pin} {
+    return [string match $::env(SPARE_PREFIX)* [file tail [file dirname [get_full_name $pin]]]]
+}
+
 foreach side {start end} pins [list [all_registers -clock_pins] [concat [all_registers -data_pins] $gate_pins]] {
     foreach pin $pins {
+        if {[spare_pin $pin]} {
+            continue
+        }
         if {[regexp $in_bank [get_full_name $pin]]} {
             lappend points(bank_$side) $pin
         } else {
@@ -322,6 +330,9 @@ foreach side {setup hold} {
 
 # Clock pin of every register, by instance
 foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[spare_pin $pin]} {
+        continue
+    }
     dict set clock_pin [file dirname [get_full_name $pin]] $pin
 }
 
@@ -422,7 +433,7 @@ if {$propagated} {
     }
     foreach pin [all_registers -edge_triggered -clock_pins] {
         set cell [get_property [get_cells -of_objects $pin] ref_name]
-        if {[string match fakeram* $cell] || [string match ICG* $cell]} {
+        if {[string match fakeram* $cell] || [string match ICG* $cell] || [spare_pin $pin]} {
             continue
         }
         set name [get_full_name $pin]

@@ -60,6 +60,22 @@ set buffers [hold_buffer_names]
 if {![llength $buffers]} {
     fail "$level: no instance matches $name_pattern"
 }
+
+# Spare cells, buffers among them, are counted apart and never as hold or
+# repair buffers
+set spares {}
+set spare_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+        if {[lsearch -exact $buffers [$inst getName]] >= 0} {
+            fail "$level: spare [$inst getName] is named as a hold buffer"
+        }
+        lappend spares [$inst getName]
+        if {[get_property [get_cells [$inst getName]] is_buffer]} {
+            incr spare_buffers
+        }
+    }
+}
 foreach name $buffers {
     if {![get_property [get_cells $name] is_buffer]} {
         fail "$level: $name ([get_property [get_cells $name] ref_name]) is not a buffer"
@@ -281,6 +297,8 @@ puts $file [format "%-14s %8s %s" "removed later" "" [join [lmap kind $kinds {
 if {$total != [llength $buffers]} {
     fail "$level: $total buffers classified of [llength $buffers]"
 }
+puts $file ""
+puts $file "Spare cells, not counted above: [llength $spares], $spare_buffers of them buffers"
 
 puts $file ""
 puts $file "Clock and slack at the endpoints of each class, in ps, as mean/min/max."

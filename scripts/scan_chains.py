@@ -213,6 +213,7 @@ parser.add_argument("netlist")
 parser.add_argument("--chains", type=int, required=True)
 parser.add_argument("--partition", default="", help="module of an instantiated partition")
 parser.add_argument("--partition-chains", help="chain file of that partition")
+parser.add_argument("--spare-prefix", required=True, help="spare cells, which lie on no chain")
 parser.add_argument("--output", required=True)
 arguments = parser.parse_args()
 
@@ -224,7 +225,8 @@ if arguments.partition_chains:
             partition_chains[chain] = (length, inversions)
 
 netlist = Netlist(arguments.netlist)
-scan_cells = sum(1 for master, _ in netlist.cells.values() if SCAN_CELL.match(master))
+scan_cells = sum(1 for name, (master, _) in netlist.cells.items()
+                 if SCAN_CELL.match(master) and not name.startswith(arguments.spare_prefix))
 rows = []
 on_chains = 0
 for chain in range(arguments.chains):

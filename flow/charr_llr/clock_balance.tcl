@@ -40,7 +40,7 @@ proc clock_offsets {insertion} {
     set top {}
     foreach pin [get_pins -hierarchical */CLK] {
         set master [get_property [get_cells -of_objects $pin] ref_name]
-        if {[string match ICG* $master]} {
+        if {[string match ICG* $master] || [string match $::env(SPARE_PREFIX)* [get_full_name $pin]]} {
             continue
         }
         lappend top [get_property $pin arrival_max_rise]

@@ -208,3 +208,21 @@ export ECO_ROUNDS       = 3
 
 # Each bank instance is streamed from the routed bank's own layout
 export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/llr_bank/final.gds
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# The bank's mix and prefix, placed the same way (flow/common/spares.tcl)
+export POST_PDN_TCL   = $(FLOW_COMMON)/spares.tcl
+export SPARE_PREFIX   = spare_
+export SPARE_CELLS    = INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
+                        AOI22xp5_ASAP7_75t_R OAI22xp5_ASAP7_75t_R XOR2xp5_ASAP7_75t_R AO22x1_ASAP7_75t_R \
+                        SDFHx1_ASAP7_75t_R
+export SPARE_TIE      = TIELOx1_ASAP7_75t_R
+export SPARE_DISTANCE = 30
+# 37,325 placed and some 1,800 tree, gate copy and hold cells for 26,980
+# synthesized in release 1.2
+export SPARE_SHARE    = 1.0
+export SPARE_GROWTH   = 1.5
+export SPARE_SEARCH   = 12

@@ -17,11 +17,16 @@ proc scan_center {inst} {
                  [scan_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# Spare cells are on no chain and take no buffers
+proc scan_spare {inst} {
+    return [expr {[info exists ::env(SPARE_PREFIX)] && [string match $::env(SPARE_PREFIX)* [$inst getName]]}]
+}
+
 # Every scan cell of the block
 proc scan_cells {} {
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![scan_spare $inst]} {
             lappend cells $inst
         }
     }

@@ -16,12 +16,12 @@ source $::env(FLOW_COMMON)/scan_chains.tcl
 set block [ord::get_db_block]
 
 proc scan_is_cell {inst} {
-    return [string match SDFH* [[$inst getMaster] getName]]
+    return [expr {[string match SDFH* [[$inst getMaster] getName]] && ![scan_spare $inst]}]
 }
 
 # The kit's buffers, repair's HB cells among them
 proc scan_is_buffer {inst} {
-    return [regexp {^(BUF|HB)[0-9x]} [[$inst getMaster] getName]]
+    return [expr {[regexp {^(BUF|HB)[0-9x]} [[$inst getMaster] getName]] && ![scan_spare $inst]}]
 }
 
 # Scan inputs that a net reaches, directly or through buffers

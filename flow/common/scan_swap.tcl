@@ -17,6 +17,9 @@ set swapped 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$inst getName]
+    if {[info exists ::env(SPARE_PREFIX)] && [string match $::env(SPARE_PREFIX)* $name]} {
+        continue
+    }
     if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(.+)$} [$master getName] -> size vt]} {
         if {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
             utl::error FLW 902 "$name is a [$master getName], which has no scan twin"

@@ -146,3 +146,24 @@ export ECO_SETUP_MARGIN = 10
 # 8 ps left its setup 4.2 ps short under the budgets of release 1.2
 # (bank-route-28)
 export ECO_HOLD_MARGIN  = 5
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Groups of spare gates and a scan flip-flop for metal-only changes, placed
+# after the supply grid and before global placement (flow/common/spares.tcl)
+export POST_PDN_TCL   = $(FLOW_COMMON)/spares.tcl
+export SPARE_PREFIX   = spare_
+export SPARE_CELLS    = INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
+                        AOI22xp5_ASAP7_75t_R OAI22xp5_ASAP7_75t_R XOR2xp5_ASAP7_75t_R AO22x1_ASAP7_75t_R \
+                        SDFHx1_ASAP7_75t_R
+export SPARE_TIE      = TIELOx1_ASAP7_75t_R
+# Longest distance from a cell of the bank to the nearest spare of each kind
+export SPARE_DISTANCE = 20
+# Spares as a share of the final standard cells, in percent, and the final
+# count over that at the floorplan (12,237 placed and some 700 tree and hold
+# cells for 10,643 synthesized in release 1.2)
+export SPARE_SHARE    = 1.0
+export SPARE_GROWTH   = 1.25
+export SPARE_SEARCH   = 8

@@ -168,7 +168,8 @@ proc branch_means {} {
     set ungated {}
     set gated {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
-        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]
+            || [string match $::env(SPARE_PREFIX)* [get_full_name $pin]]} {
             continue
         }
         set arrival [clock_arrival $pin slow]
