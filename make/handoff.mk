@@ -33,7 +33,8 @@ HANDOFF_TOP   := charr_llr.lef charr_llr.v $(foreach corner,$(VIEW_CORNERS),char
 HANDOFF_BANK  := $(subst charr_llr,llr_bank,$(HANDOFF_TOP))
 HANDOFF_SDC   := $(foreach level,charr_llr llr_bank,$(foreach mode,func shift,constraints/$(level).$(mode).sdc)) \
                  constraints/llr_bank.budgets.sdc
-HANDOFF_NAMES := charr_llr.gds $(HANDOFF_TOP) $(HANDOFF_BANK) $(HANDOFF_SDC)
+HANDOFF_SPARES := spare_cells.csv
+HANDOFF_NAMES := charr_llr.gds $(HANDOFF_TOP) $(HANDOFF_BANK) $(HANDOFF_SDC) $(HANDOFF_SPARES)
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(HANDOFF_NAMES))
 HANDOFF_MANIFEST := $(HANDOFF)/MANIFEST.json
 
@@ -41,6 +42,13 @@ HANDOFF_MANIFEST := $(HANDOFF)/MANIFEST.json
 $(HANDOFF)/charr_llr.gds: $(TOP_WORK)/final.gds
 	mkdir -p $(dir $@)
 	cp $< $@
+
+# Every spare and tie cell of both levels, from the spare report, which
+# must pass at both
+$(HANDOFF)/$(HANDOFF_SPARES): $(SPARE_DEF_llr_bank) $(SPARE_DEF_charr_llr) scripts/spare_report.py
+	$(MAKE) --no-print-directory spare-report SPARE_LEVELS='llr_bank charr_llr'
+	mkdir -p $(dir $@)
+	cp $(SPARE_LIST) $@
 
 $(addprefix $(HANDOFF)/,$(HANDOFF_TOP)): $(TOP_VIEW_LIBS)
 	mkdir -p $(dir $@)
@@ -128,8 +136,9 @@ read_warnings = grep -E '(WARNING|Warning).*$(1)/' $(2) | grep -v -E 'module (DE
 
 handoff-check:
 	$(require_handoff)
-	python3 scripts/handoff_manifest.py check --folder $(HANDOFF) > $(HANDOFF_CHECK)/manifest.txt; \
-	  status=$$?; grep -E '^FAIL|files listed' $(HANDOFF_CHECK)/manifest.txt; exit $$status
+	python3 scripts/handoff_manifest.py check --folder $(HANDOFF) --spares $(HANDOFF_SPARES) \
+	  --spare-level llr_bank --spare-level charr_llr > $(HANDOFF_CHECK)/manifest.txt; \
+	  status=$$?; grep -E '^FAIL|files listed|spare list' $(HANDOFF_CHECK)/manifest.txt; exit $$status
 	@( status=0; \
 	  $(foreach program,$(CHECK_PROGRAMS),$(foreach level,charr_llr llr_bank,$(foreach corner,$(VIEW_CORNERS),$(foreach part,$(HANDOFF_PARTS),\
 	  log=$(HANDOFF_CHECK)/$(level)_$(corner)_$(part)_$(program).log; \

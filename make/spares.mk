@@ -71,3 +71,10 @@ spare-report-bad:
 	    | grep -qF -- "$$(cat $(SPARE_BAD)/$$name.expected)" \
 	    || { echo "the report passed the $$name fault, or failed it otherwise"; exit 1; };) \
 	echo "the report failed on every fault, as it must"
+
+# ------------------------------------------------------------------------------
+# Map of the bank's spares for the documents; committed in doc/images
+# ------------------------------------------------------------------------------
+
+doc/images/llr_bank_spares.png: $(BANK_WORK)/final.def flow/common/picture.tcl
+	PICTURE_KEEP='^$(SPARE_PREFIX)' $(call picture,$(SPARE_LEFS_llr_bank),$<,$@,0.12,0)

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import csv
 import datetime
 import hashlib
 import json
@@ -133,8 +134,33 @@ def check(args):
         judge(found == entry["sha256"], f"{source}: sha256 {found[:16]}, listed {entry['sha256'][:16]}, "
                                         f"sourced by {' and '.join(entry['by'])}")
 
+    if args.spares:
+        check_spares(args, files, judge)
+
     judge(failures == 0 and len(files) > 0, f"{args.folder}: {len(files)} files listed, {failures} failures")
     return 1 if failures else 0
+
+
+# The spare list: listed, read as CSV, and holding spares of every level
+def check_spares(args, files, judge):
+    if args.spares not in files:
+        judge(False, f"{args.spares}: spare list not in the manifest")
+        return
+    columns = ["level", "instance", "cell", "x_um", "y_um"]
+    try:
+        with open(os.path.join(args.folder, args.spares), newline="") as stream:
+            rows = list(csv.DictReader(stream))
+        for row in rows:
+            float(row["x_um"]), float(row["y_um"])
+            if not all(row.get(column) for column in columns):
+                raise ValueError(f"row without {', '.join(columns)}: {row}")
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        judge(False, f"{args.spares}: spare list not read: {error}")
+        return
+    counts = {level: sum(row["level"] == level for row in rows) for level in args.spare_level}
+    judge(all(counts.values()) and bool(counts),
+          f"{args.spares}: spare list of {len(rows)} cells, "
+          + ", ".join(f"{level} {count}" for level, count in counts.items()))
 
 
 def main():
@@ -150,6 +176,8 @@ def main():
 
     checker = commands.add_parser("check")
     checker.add_argument("--folder", required=True)
+    checker.add_argument("--spares", help="the spare list, by its relative name, that the folder must hold")
+    checker.add_argument("--spare-level", action="append", default=[], help="a level that must have spares listed")
 
     args = parser.parse_args()
     if args.command == "write":

@@ -298,7 +298,7 @@ if {$total != [llength $buffers]} {
     fail "$level: $total buffers classified of [llength $buffers]"
 }
 puts $file ""
-puts $file "Spare cells, not counted above: [llength $spares], $spare_buffers of them buffers"
+puts $file "Spare and tie cells, not counted above: [llength $spares], $spare_buffers of them buffers"
 
 puts $file ""
 puts $file "Clock and slack at the endpoints of each class, in ps, as mean/min/max."

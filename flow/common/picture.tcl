@@ -15,4 +15,15 @@ if {[info exists ::env(PICTURE_DENSITY)] && $::env(PICTURE_DENSITY)} {
     lappend options -display_option {{Heat Maps/Placement Density} true}
 }
 
+# A map of some cells keeps the macros and the cells whose names match, and
+# no wires; the viewer highlights only in its window
+if {[info exists ::env(PICTURE_KEEP)]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] && ![regexp $::env(PICTURE_KEEP) [$inst getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+}
+
 save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_PNG)

@@ -31,8 +31,15 @@ set hold_wns  [worst_slack -min]
 
 check_setup -verbose > $reports/check_setup.rpt
 set file [open $reports/check_setup.rpt]
-set findings [llength [lsearch -all -not -regexp [split [read $file] \n] {^\s*$}]]
+set lines [lsearch -all -inline -not -regexp [split [read $file] \n] {^\s*$}]
 close $file
+
+# Spare flip-flops have their clock pins tied, so they alone may be unclocked
+set spare_clock "^\\s+$::env(SPARE_PREFIX)\\S*/CLK\$"
+set spare_pins [llength [lsearch -all -regexp $lines $spare_clock]]
+set lines [lsearch -all -inline -not -regexp $lines $spare_clock]
+set lines [lsearch -all -inline -not -exact $lines "Warning: There are $spare_pins unclocked register/latch pins."]
+set findings [llength $lines]
 if {$findings > 0} {
     lappend failures "check_setup reports $findings lines (see check_setup.rpt)"
 }
