@@ -108,6 +108,83 @@ The south edge carries 142 pins, about 0.55 um per pin, and the north edge
 clock and the control pins east of it, which puts each group in front of
 the logic that registers it.
 
+1.4 Spare cells
+---------------
+
+The bank holds groups of spare cells for function changes of a later
+release that alter metal layers only. Each group holds one cell of every
+kind below and one tie cell, all of regular threshold, since a spare does
+nothing but leak until it is used.
+
+=============== ==================================================
+Cell            Use in a change
+=============== ==================================================
+``INVx2``       inversion, or the select inverter of a multiplexer
+``BUFx2``       a repeater or a delay on a changed net
+``NAND2x1``     two-input gate
+``NOR2x1``      two-input gate
+``AOI22xp5``    AND-OR term, such as a qualified decode
+``OAI22xp5``    OR-AND term
+``XOR2xp5``     parity or compare bit
+``AO22x1``      with the group's ``INVx2``, a two-input multiplexer
+``SDFHx1``      a new register bit, as the design's scan flip-flop
+``TIELOx1``     holds every input of the group low
+=============== ==================================================
+
+Every input of a spare is tied low by the group's tie cell, the clock,
+data, scan input and scan enable of the flip-flop among them, and every
+output is left open. The spares therefore never switch, the clock tree
+never sees the flip-flop, and the idle power is that of leakage alone.
+The gates and the tie are marked ``dont_touch``, so that no repair
+removes or resizes them. The flip-flop is not, because the tree builder
+stops on a flip-flop so marked (ODB-0370). The scan swap, stitch and
+reorder, the clock balance steps, the placed report and the analyses
+leave every cell whose name starts with ``spare_`` out.
+
+The groups are placed after the supply grid and before global placement,
+as FIXED cells in the bank's own rows, on sites, clear of the taps and
+outside the memories' halos. The placer then spreads the bank's own cells
+around them. Groups added after placement would have to find room among
+placed and timed cells, so they would stand where the placement happens
+to be sparse rather than where the distance target needs them. A group
+is two rows high and 2.16 um wide, and its farthest cell centre lies
+1.0 um from the group centre. Group centres stand on a square grid over
+the free rows whose pitch keeps every point of the rows within the
+distance limit less that extent and less 0.8 um for the sampling of the
+rows. Groups are then added at the farthest points until the spares also
+make 1% of the cells expected at the end of the flow, 1.25 times the
+count at the floorplan. The results of ``bank-spare-1`` are listed below,
+as ``make spare-report`` measured them on the final layout.
+
+=================================== ================ ======================
+Figure                              Target           ``bank-spare-1``
+=================================== ================ ======================
+Groups, grid pitch                  every kind in    18 groups, 25.8 um
+                                    each group       (three columns of six)
+Spares against placed cells (fill,  at least 1%      162 of 12,270, 1.32%
+taps and decap left out)
+Own cell to the nearest spare of    at most 20 um    17.55 um (``XOR2xp5``),
+each kind, centre to centre                          16.41 to 17.21 um for
+                                                     the other kinds
+Inputs and clock pins tied,         all              432 of 432 inputs,
+outputs open                                         18 of 18 clock pins
+=================================== ================ ======================
+
+The map below shows the memories and the 18 groups alone, from the final
+layout of ``bank-spare-1``.
+
+.. image:: images/llr_bank_spares.png
+   :width: 250
+
+A change that needs a register takes the flip-flop of the nearest group.
+Its clock pin is cut from the tie net and joined to the nearest clock leaf
+net that clocks registers of the same enable (a gate copy's output, or a
+leaf of the ungated branch), and its data, scan enable and scan input are
+wired as the change needs. The changed layout is then extracted and timed
+at SS and FF, setup and hold of the new paths and the arrival at the
+leaf's other registers, which take one more pin of load, before the level
+is signed off again.
+
 2 Top level
 ===========
 
@@ -221,6 +298,34 @@ east     ``scan_in[k]`` and ``scan_out[k]`` for        whole edge
 The south edge carries 656 pins (82 per channel, about 0.59 um each), the
 north edge 530 (about 0.61 um each over a column), the west edge 85 and
 the east edge 33.
+
+2.4 Spare cells
+---------------
+
+The top holds groups of the bank's mix (section 1.4), placed by the same
+step before global placement in the top's own rows, outside the banks'
+halos of 1.08 um. The distance limit is 30 um, since the strips are long
+and narrow around the bank array, and the count at the end of the flow is
+taken as 1.5 times that at the floorplan. The results of ``top-spare-1``
+are listed below.
+
+=================================== ================ ======================
+Figure                              Target           ``top-spare-1``
+=================================== ================ ======================
+Groups, grid pitch                  every kind in    46 groups (42 on the
+                                    each group       grid, 4 for holes),
+                                                     39.9 um
+Spares against placed cells (fill,  at least 1%      414 of 37,946, 1.09%
+taps and decap left out)
+Own cell to the nearest spare of    at most 30 um    27.54 um (``XOR2xp5``),
+each kind, centre to centre                          27.02 to 27.41 um for
+                                                     the other kinds
+Inputs and clock pins tied,         all              1,104 of 1,104 inputs,
+outputs open                                         46 of 46 clock pins
+=================================== ================ ======================
+
+A spare flip-flop of the top is clocked as in the bank, from the nearest
+leaf of the top's tree.
 
 3 Power grid
 ============

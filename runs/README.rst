@@ -146,6 +146,10 @@ top-route-60         top      sign-off     +34.2     0           +5.1     0     
                               timing
 release-1.2          llr_bank sign-off     +2.5      0           +6.5     n/a      0     n/a
 release-1.2          top      sign-off     +34.2     0           +5.1     0        0     n/a
+bank-spare-1         llr_bank ECO          +15.3     0           +4.4     n/a      0     n/a
+bank-spare-1         llr_bank sign-off     +16.9     0           +3.3     n/a      n/a   n/a
+                              timing
+top-spare-1          top      ECO          +35.3     0           +10.2    n/a      0     n/a
 ==================== ======== ============ ========= =========== ======== ======== ===== ===========
 
 The area is that of the standard cells after placement repair, without taps
@@ -241,3 +245,6 @@ the second, from commit eadb457, whose ``make worst-paths`` failed.
 The final pair of release 1.2 is ``bank-route-31`` and ``top-route-60``,
 and the rows ``release-1.2`` are its whole sign-off runs from a clean clone
 of commit a0b46b2 (``release-1.2.rst``).
+``bank-spare-1`` and ``top-spare-1`` are the first builds with spare cells,
+from commit 0765c31 at 4 threads, the top on that bank
+(``spares-first.rst``).

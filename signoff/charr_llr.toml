@@ -71,6 +71,11 @@ driver = "BUFx2_ASAP7_75t_R"
 name   = "rst_n"
 driver = "BUFx2_ASAP7_75t_R"
 
+# The spare cells (spare_*) need no entry: with their inputs tied and their
+# outputs open, the structure check found none of them among latches,
+# constant outputs, unread inputs or undriven nets (top-spare-1), and an entry
+# that matches nothing fails.
+
 # Tag bit 10 is reserved
 [[allow]]
 what   = "unread_input"

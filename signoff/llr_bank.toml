@@ -35,6 +35,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chained after placement"
 
+# The spare cells (spare_*) need no entry: with their inputs tied and their
+# outputs open, the structure check found none of them among latches,
+# constant outputs, unread inputs or undriven nets (bank-spare-1), and an entry
+# that matches nothing fails.
+
 # Lock-up latches at the chain ends
 [[allow]]
 what   = "latch"
