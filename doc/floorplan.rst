@@ -150,8 +150,8 @@ to be sparse rather than where the distance target needs them. A group
 is two rows high and 2.16 um wide, and its farthest cell centre lies
 1.0 um from the group centre. Group centres stand on a square grid over
 the free rows whose pitch keeps every point of the rows within the
-distance limit less that extent and less 0.8 um for the sampling of the
-rows. Groups are then added at the farthest points until the spares also
+distance limit less that extent and less 0.75 um for the sampling of
+the rows. Groups are then added at the farthest points until the spares also
 make 1% of the cells expected at the end of the flow, 1.25 times the
 count at the floorplan. The results of ``bank-spare-1`` are listed below,
 as ``make spare-report`` measured them on the final layout.

@@ -14,7 +14,7 @@ RELEASE_THREADS := 8
 RELEASE_SIGNOFF := llr_bank charr_llr
 RELEASE_CHECKS  := scan-shift-bank scan-shift-top reset-check-top check-floorplan check-floorplan-top \
                    vt-share idle-power ir-total flat-timing clock-arrival latency-routed hold-classes \
-                   budgets-met budgets-met-bad worst-paths worst-paths-bad
+                   budgets-met budgets-met-bad worst-paths worst-paths-bad spare-report spare-report-bad
 
 # An own check whose miss a row of signoff/pending covers under an own key
 # counts as OPEN, as sign-off counts its own pending items: the row must be

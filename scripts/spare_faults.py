@@ -9,8 +9,6 @@ import os
 import re
 import sys
 
-SECTION = re.compile(r"^(COMPONENTS|NETS) (\d+) ;$", re.M)
-
 
 def sections(text, name):
     """Start, end and statements of a section."""
