@@ -34,11 +34,13 @@ Every other report check                PASS             PASS
 Both levels pass ``signoff run --only structure,equiv,rtl,placement``
 (``build/so_spare_bank``, ``build/so_spare_top``), with no entry for the
 spares. The bank also passes ``--only slack`` (setup +16.9 ps, hold
-+3.3 ps) and ``--only clocks,constrained,electrical``. The flow's final
++3.3 ps), ``--only clocks,constrained,electrical`` and ``--only grid``. The flow's final
 report gives setup +12.85 ps at the bank and +37.40 ps at the top. The
 scan chain trace, ``make check-floorplan`` and ``make check-floorplan-top``
 pass, with 2,707 and 10,573 scan cells on the chains and the spares off
-them.
+them, and ``make scan-shift-bank`` passes on both bank chains. ``make
+handoff`` lists the 640 spare and tie cells of both levels in the hand-off
+folder, and ``make handoff-check`` passes.
 
 2 Faults found on the way
 =========================
@@ -62,5 +64,5 @@ The top's hold buffers rose to 1,191 (954 at port inputs) from release
 cause was not traced, and neither was whether groups in the band of rows
 along the die edge, which the port buffers use, take part in it. The
 bank's hold buffers fell to 410 from 527. No whole sign-off, flat timing,
-clock arrival, scan shift simulation, power or deck run was made on these
-layouts.
+clock arrival, scan shift simulation of the top, power or deck run was
+made on these layouts.
