@@ -14,21 +14,17 @@ RELEASE_THREADS := 8
 RELEASE_SIGNOFF := llr_bank charr_llr
 RELEASE_CHECKS  := scan-shift-bank scan-shift-top reset-check-top check-floorplan check-floorplan-top \
                    vt-share idle-power ir-total flat-timing clock-arrival latency-routed hold-classes \
-                   budgets-met budgets-met-bad worst-paths worst-paths-bad spare-report spare-report-bad
+                   budgets-met budgets-met-bad bank-pin-paths worst-paths worst-paths-bad spare-report spare-report-bad \
+                   mutant-constraints mutant-constraints-bad
 
 # An own check whose miss a row of signoff/pending covers under an own key
 # counts as OPEN, as sign-off counts its own pending items: the row must be
 # there, every FAIL line of the check must be the one that the row covers,
 # and the check's other items must all pass. Only the top's mean register
-# arrival is covered, not the banks' offsets against it. For the bank
-# against the final top's drafts, only the minimums may be covered, every
-# maximum being met.
+# arrival is covered, not the banks' offsets against it.
 OPEN_clock-arrival := --key charr_llr_clock_arrival \
                       --covers '^FAIL  func SS: top registers clocked at' \
                       --requires '^PASS  func SS: u_bank[0-7] registers' --count 8
-OPEN_budgets-met   := --key llr_bank_budgets_met \
-                      --covers '^FAIL  the bank misses budgets derived from the layouts read' \
-                      --requires '^NOTE  the bank meets every budget$$' --count 1
 open_step = python3 scripts/pending_step.py --pending $(2) --log $(1) $(OPEN_$(3))
 
 # The whole run under a timer, whose wall time and peak memory of the largest
@@ -59,8 +55,6 @@ signoff-steps:
 	  else result=FAIL; line="$$(grep -E '^FAIL' $$log | head -n 1)"; fi; \
 	  if [ $$result = FAIL ] && [ $$check = clock-arrival ] \
 	     && open=$$($(call open_step,$$log,signoff/pending,clock-arrival)); then result=OPEN; line="$$open"; fi; \
-	  if [ $$result = FAIL ] && [ $$check = budgets-met ] \
-	     && open=$$($(call open_step,$$log,signoff/pending,budgets-met)); then result=OPEN; line="$$open"; fi; \
 	  printf '%-5s %-20s %s\n' $$result $$check "$$line" >> $(RELEASE_WORK)/summary.txt; \
 	done
 	cat $(RELEASE_WORK)/summary.txt
@@ -87,13 +81,4 @@ release-open-bad:
 	  || { echo "the judge took a log without a miss as open"; exit 1; }
 	! $(call open_step,$(RELEASE_BAD)/top.log,$(RELEASE_BAD)/pending,clock-arrival) \
 	  || { echo "the judge took a miss without its row as open"; exit 1; }
-	printf 'llr_bank_budgets_met    a row for this test\n' > $(RELEASE_BAD)/pending_budgets
-	{ echo 'NOTE  the bank misses the budgets of in_data'; \
-	  echo 'FAIL  the bank misses budgets derived from the layouts read'; } > $(RELEASE_BAD)/budgets_max.log
-	{ echo 'NOTE  the bank meets every budget'; echo 'NOTE  the bank misses the minimum budgets of rst_n at FF'; \
-	  echo 'FAIL  the bank misses budgets derived from the layouts read'; } > $(RELEASE_BAD)/budgets_min.log
-	$(call open_step,$(RELEASE_BAD)/budgets_min.log,$(RELEASE_BAD)/pending_budgets,budgets-met) \
-	  || { echo "the judge refused a missed minimum with its row"; exit 1; }
-	! $(call open_step,$(RELEASE_BAD)/budgets_max.log,$(RELEASE_BAD)/pending_budgets,budgets-met) \
-	  || { echo "the judge took a missed maximum as open"; exit 1; }
-	@echo "the judge refused the bank's miss, the log without a miss, the list without the row and a missed maximum budget, as it must"
+	@echo "the judge refused the bank's miss, the log without a miss and the list without the row, as it must"
