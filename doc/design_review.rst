@@ -16,9 +16,14 @@ T1 and T2 are faults of the plan that testing found later, the first by the
 testbench and the second by a directed test. P1 to P6 come from a third
 round on the bank's root clock gate of release 1.1 (CHARR-LLR Design
 Specification, section 3.6), reviewed with the requirements and the changed
-plan alone. Every fix stands in the
-CHARR-LLR Design Specification. The findings are listed below, and a run
-that passes names its record.
+plan alone. B1 to B11 come from a fourth round on the plan of release 1.3,
+the bank's port budgets as a contract between the levels and the spare
+cells, reviewed against the release 1.2 layouts, their drafts and the
+flow's scripts before any layout of 1.3 was built. Every fix of the first
+three rounds stands in the CHARR-LLR Design Specification, and those of
+the fourth in the CHARR-LLR Integration Notes and the CHARR-LLR Floorplan
+Note. The findings are listed below, and a run that passes names its
+record.
 Faults of the RTL alone are left to the run records.
 
 .. list-table::
@@ -281,3 +286,108 @@ Faults of the RTL alone are left to the run records.
        A mutant of that kind survives the testbench by construction and
        is listed as such if a draw picks it.
      - ``make clock-gate-proof``.
+   * - B1
+     - serious
+     - The budget view's input windows left out the top's clock
+       uncertainty, which the top's timer adds again, so the ECO would
+       have held each input to 28 ps inside its maximum and 10 ps above its
+       minimum more than the budget asks. On the final top of release 1.2
+       eleven input buses at FF fell short of that, some 980 bank pins.
+     - The view's setup and hold tables take the top's setup and hold
+       uncertainty back out (``scripts/budget_view.py``).
+     - Hold slack under the view at FF on ``top-route-60`` equals the
+       budget less the top's figure less the view's margin to 0.1 ps at
+       ``rst_n``, ``in_data``, ``in_valid`` and ``cfg_addr``
+       (``budget-contract-first``, section 2).
+   * - B2
+     - serious
+     - Scalar windows drop the slew and load dependence of the bank's
+       view. The top drives bank pins at 100 to 170 ps of slew where the
+       bank's constraints assume some 12 ps, so a top that lies exactly on
+       a budget could still fail the crossing (``in_data`` by 9.9 ps at SS
+       with the 1.2 bank's room).
+     - The view moves each table of the bank's own view, so that it reads
+       the budget at the bank's own port slews, clock slew and load and
+       keeps its slope. No moved entry may lie on the lenient side of the
+       budget, which keeps the minimum sides exact.
+     - Sign-off of both levels and ``make flat-timing`` on the release
+       layouts.
+   * - B3
+     - serious
+     - The scan outputs leave the bank through the lock-up latch on the
+       falling edge, while the budgets count from the rising edge. A
+       rising-edge window kept on a falling-edge arc would shift every
+       scan output by half a period.
+     - The view's scan output arcs become rising-edge arcs with the
+       budget's clock-to-output. Both corners' views carry the same arcs.
+     - ``top-route-62`` and ``top-route-63``: the ECO meets the scan output
+       paths and ``make budgets-met`` passes ``scan_out``.
+   * - B4
+     - moderate
+     - The plan did not say which view serves the minimum side where one
+       library is loaded a corner.
+     - Each view carries both sides, as the bank's own view does: the
+       early output arcs stand in the groups with an ``sdf_cond``, and an
+       input's setup and hold tables are separate.
+     - Hold at ``in_ready`` and ``llr_data`` under the FF view of
+       ``top-route-60`` (``budget-contract-first``, section 2).
+   * - B5
+     - serious
+     - ``in_data`` would take 680 ps at most and -20 ps at least. The bank
+       had 4.9 ps of setup room above 680 ps and 2.8 ps of hold room at
+       -20 ps, so it could pay for the lower minimum only with setup.
+     - ``in_data`` keeps the budgets of release 1.2 (680 and -15 ps). The
+       drafted 670 ps maximum was tried first and crowded the top's
+       crossbar (-16.9 ps in ``top-route-61``).
+     - ``bank-route-32`` signs off with both; ``top-route-62`` and
+       ``top-route-63`` meet ``in_data``.
+   * - B6
+     - serious
+     - Spare flip-flops with their clock pins tied might read as unclocked
+       registers and as registers of neither netlist.
+     - None needed: sign-off's structure, equivalence, RTL, clock and
+       constraint checks take them without any entry.
+     - ``spares-first`` and the release sign-off of both levels.
+   * - B7
+     - minor
+     - The floorplan check counts every scan flip-flop as one to be
+       stitched, so spare flip-flops off the chains would fail it.
+     - The check, the scan scripts and the chain trace leave out every cell
+       with the spare prefix.
+     - ``make check-floorplan check-floorplan-top`` on the release layouts.
+   * - B8
+     - serious
+     - In shift the first bank of each chain takes its scan input straight
+       from the top's scan port, which already gives the chip 4 ns of the
+       10 ns period, so the top's side of those pins (about 4,430 ps)
+       could never meet the bank's 4 ns share. ``scan_en`` has no budget.
+     - The bank's scan inputs take 5 ns of the shift period
+       (``constraints/llr_bank.shift.sdc``). ``scan_en``, held by case
+       analysis in both modes, is named as not judged.
+     - ``make budgets-met`` on ``top-route-60`` with the 1.3 budgets
+       (``budget-contract-first``, section 2).
+   * - B9
+     - moderate
+     - With the view's margins set to exactly the budget margin less the
+       ECO's, the ECO's target lies on the check's limit, and the ECO's
+       timing differs from that of the final layout.
+     - A guard of 5 ps on both sides. The first trial with a 2.6 ps gap on
+       ``emit_hold`` at FF set it.
+     - ``make budgets-met`` on ``top-route-62``, ``-63`` and ``-64``.
+   * - B10
+     - moderate
+     - Spares sized at insertion from the floorplan's count fall short of
+       1% of the final count, and groups in narrow channels or the port
+       buffer band crowd what those rows were kept for.
+     - The count allows for growth to the end of the flow (1.25 times in
+       the bank, 1.5 times at the top), and groups keep to free rows
+       outside halos and blockages.
+     - ``make spare-report`` on the release layouts.
+   * - B11
+     - moderate
+     - Release 1.2 leaves 0.32 mW of room under the top's power limit, and
+       190.6 mW of the top's power is eight banks, so 0.04 mW more a bank
+       uses it all.
+     - The bank's power is read from its sign-off before the top's, and
+       the spares' leakage is negligible.
+     - Sign-off power of both levels in the release run.

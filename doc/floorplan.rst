@@ -562,56 +562,56 @@ the lower of SS and FF and is rounded down.
 A top path into a bank that has slack against the bank's view is not made
 shorter, so the drafts move from one top to the next: between
 ``top-route-51`` and ``top-route-52``, built alike on two banks, the
-maximum of ``cmd_die`` moved from 610 to 730 ps. The loop between the
-levels was therefore run as follows. ``bank-route-25`` was hardened under
-the drafts of release 1.1's final top and ``top-route-51`` built on its
-views, and ``bank-route-27`` under the drafts of ``top-route-51`` with
-``top-route-52`` on its views. The budgets in force are the stricter of
-each pair of these two drafts (``scripts/port_budgets.py combine``). The
-bank is hardened under them, the top is built on its views, and ``make
-budgets-met``, run by ``make signoff``, derives the drafts of that top and
-passes only if the bank as built meets every maximum and minimum of them at
-SS and FF. The bank met every draft of ``top-route-53``; on the final pair
-(``bank-route-31`` and ``top-route-57``) it meets every maximum and misses
-the minimum of ``rst_n`` at FF by 2.8 ps, which stands open in
-``signoff/pending``. A third draft in the combination (``top-route-58``)
-left the bank missing four buses' drafts, one maximum among them, and flat
-hold by 6.9 ps (``runs/boundary-first.rst``, section 5). The budgets in
-force are listed below.
+maximum of ``cmd_die`` moved from 610 to 730 ps. Release 1.2 hardened the
+bank under the stricter of each pair of those two drafts, and its final
+top (``top-route-60``) drafted a minimum of -25 ps for ``rst_n`` that the
+bank missed by 2.8 ps (``runs/boundary-first.rst``).
 
-=============== ================ ==== ========= =========
-Group           Bus              Dir  Max (ps)  Min (ps)
-=============== ================ ==== ========= =========
-Ingress         ``in_data``      in   680       -15
-Ingress         ``in_plane``     in   540       -5
-Ingress         ``in_slot``      in   545       -5
-Ingress         ``in_valid``     in   415       -5
-Ingress         ``in_word``      in   550       0
-Commands        ``cmd_die``      in   730       25
-Commands        ``cmd_op``       in   720       25
-Commands        ``cmd_page``     in   690       35
-Commands        ``cmd_slot``     in   690       25
-Commands        ``cmd_valid``    in   590       10
-Configuration   ``cfg_addr``     in   710       5
-Configuration   ``cfg_data``     in   740       20
-Configuration   ``cfg_valid``    in   645       20
-Emission hold   ``emit_hold``    in   550       15
-Reset           ``rst_n``        in   450       -10
-Scan            ``scan_in``      in   555       0
-Ingress         ``in_ready``     out  475       -75
-LLR words       ``llr_data``     out  395       -110
-LLR words       ``llr_valid``    out  705       -25
-Histogram       ``hist_count``   out  340       -95
-Histogram       ``hist_valid``   out  610       5
-Slot status     ``slot_full``    out  745       -5
-Scan            ``scan_out``     out  290       -45
-=============== ================ ==== ========= =========
+Release 1.3 makes the budgets a contract that both levels are built
+against (CHARR-LLR Integration Notes, section 2). They are fixed once,
+for each bus as the higher maximum and the lower minimum of release 1.2's
+budgets and of the drafts of ``top-route-60``, both of which the 1.2
+layouts met but for ``rst_n``'s minimum at the bank. ``in_data`` keeps
+release 1.2's budgets: the bank had 4.9 ps of setup room above 680 ps and
+2.8 ps of hold room at the draft's -20 ps, and the draft's 670 ps maximum
+crowded the top's crossbar paths into the banks (``top-route-61``). The
+top's flow times the banks through budget views of them, and ``make
+budgets-met`` judges the top's side of every pin and the bank against the
+drafts of the final top. The budgets are listed below with release 1.2's
+and the drafts of ``top-route-60``, each as maximum and minimum.
+
+=============== ================ ==== ============ ============ ======== ========
+Group           Bus              Dir  1.2 (ps)     Draft (ps)   Max      Min
+=============== ================ ==== ============ ============ ======== ========
+Ingress         ``in_data``      in   680 / -15    670 / -20    680      -15
+Ingress         ``in_plane``     in   540 / -5     580 / -5     580      -5
+Ingress         ``in_slot``      in   545 / -5     530 / 0      545      -5
+Ingress         ``in_valid``     in   415 / -5     540 / -20    540      -20
+Ingress         ``in_word``      in   550 / 0      585 / 5      585      0
+Commands        ``cmd_die``      in   730 / 25     665 / 70     730      25
+Commands        ``cmd_op``       in   720 / 25     645 / 70     720      25
+Commands        ``cmd_page``     in   690 / 35     630 / 50     690      35
+Commands        ``cmd_slot``     in   690 / 25     730 / 50     730      25
+Commands        ``cmd_valid``    in   590 / 10     645 / 25     645      10
+Configuration   ``cfg_addr``     in   710 / 5      690 / 0      710      0
+Configuration   ``cfg_data``     in   740 / 20     730 / 15     740      15
+Configuration   ``cfg_valid``    in   645 / 20     565 / 20     645      20
+Emission hold   ``emit_hold``    in   550 / 15     505 / 5      550      5
+Reset           ``rst_n``        in   450 / -10    350 / -25    450      -25
+Scan            ``scan_in``      in   555 / 0      560 / -5     560      -5
+Ingress         ``in_ready``     out  475 / -75    420 / -70    475      -75
+LLR words       ``llr_data``     out  395 / -110   255 / -115   395      -115
+LLR words       ``llr_valid``    out  705 / -25    660 / -5     705      -25
+Histogram       ``hist_count``   out  340 / -95    240 / -110   340      -110
+Histogram       ``hist_valid``   out  610 / 5      580 / -15    610      -15
+Slot status     ``slot_full``    out  745 / -5     745 / -5     745      -5
+Scan            ``scan_out``     out  290 / -45    295 / -70    295      -70
+=============== ================ ==== ============ ============ ======== ========
 
 The same figures stand in ``constraints/llr_bank.budgets.sdc`` and in the
 bank's sign-off configuration, both written by ``scripts/port_budgets.py``.
 In ``shift`` every bus keeps its minimum, and its maximum is 4 ns of the
-10 ns shift period. A negative minimum means that the top's capture
+10 ns shift period, 5 ns for the scan inputs. A negative minimum means that the top's capture
 register needs the bank's output to hold past the clock edge at the bank's
-reference register. The budgets are a contract for the bank: a later top
-moves the measured figures, and flat timing of both levels
-(``make flat-timing``) judges the crossings as built.
+reference register. Flat timing of both levels (``make flat-timing``)
+judges the crossings as built.

@@ -32,6 +32,8 @@ View                       Content
                            bank's port budgets, with which the bank was
                            signed off, each with its reference register
                            named
+``spare_cells.csv``        Every spare and tie cell of both levels, with its
+                           level, instance, cell and location
 ``MANIFEST.json``          Each file with its checksum, the commit and the
                            tool versions
 ========================== ==================================================
@@ -72,15 +74,50 @@ the block's pins are those of the CHARR-LLR Design Specification, section
 the block at SS), which ``constraints/charr_llr.func.sdc`` gives. The
 block's own use of the rest is signed off.
 
-The bank's pins and their budgets are internal to the block. They are
-derived from the top's routed timing with the bank's views, with margins of
-15 ps on both sides (release 1.2: the stricter of each pair of the drafts
-of ``top-route-51`` and ``-52``), and listed in the CHARR-LLR
-Floorplan Note, section 5. The bank is hardened under them, and ``make
-budgets-met`` checks that the bank as built meets the drafts of the final
-top, which is built on its views: it meets every maximum and, in release
-1.2, misses the minimum of ``rst_n`` at FF by 2.8 ps, which stands open. Flat timing of both levels judges the
-crossings as built.
+The bank's pins and their budgets are internal to the block. The budgets
+are a contract between the two levels. They are fixed before the bank is
+hardened and are not derived again from a top built on it. Those of
+release 1.3 are, for each bus, the higher maximum and the lower minimum of
+release 1.2's budgets and of the drafts of release 1.2's final top
+(``top-route-60`` on ``bank-route-31``), but for ``in_data``, which keeps
+release 1.2's 680 ps and -15 ps. ``make budget-contract`` writes them into
+``constraints/llr_bank.budgets.sdc`` and the bank's sign-off configuration
+from the two inputs kept in ``constraints/budgets/``. They are listed in
+the CHARR-LLR Floorplan Note, section 5.
+
+Each side pays for its own part of every crossing:
+
+- The bank is hardened under the budgets as its port constraints. It pays
+  for each maximum with the depth from its pin to its first register, and
+  for each minimum with its own hold repair at its pins. The lower minimum
+  of ``rst_n`` (-25 ps) is one that it repairs.
+- The top pays for the same windows less a margin of 15 ps on each side.
+  Its flow, from placement to the ECO on the routed layout, times the banks
+  through budget views (``make bank-budget-views``,
+  ``scripts/budget_view.py``). In a budget view each input pin asks for the
+  budget's arrival window and each output gives the budget's clock to
+  output. Every table of the bank's own view is moved so that it reads the
+  budget at the bank's own port slews, clock slew and load, and it keeps
+  its slope, so that a slow pin or a heavy load costs the top what it
+  costs the crossing. No moved entry lies on the lenient side of the
+  budget. The top's repair therefore sizes, buffers or delays its own
+  paths until every bank pin lies within its window. The view carries the
+  budget margin less the ECO's own margins (35 ps of setup and 10 ps of
+  hold), plus a guard of 5 ps for the gap between the ECO's timing and
+  that of the final layout.
+- The tree's balance, the top's sign-off and every own timing check keep
+  the bank's own views, and flat timing of both levels judges the
+  crossings as built.
+
+``make budgets-met`` checks both sides on the final layouts. The top's
+arrival at every bank input and its requirement at every bank output,
+counted from the bank's reference register at SS and FF in ``func`` and
+``shift``, must lie within the budgets less the margins. The bank must meet
+every maximum and minimum of the drafts that ``make port-budgets`` derives
+from the final top. In ``shift`` the bank's scan inputs take 5 ns of the
+10 ns period and its other ports 4 ns, since the first bank of each chain
+takes its scan input straight from the top's scan port, which gives the
+chip 4 ns.
 
 3 Clock and reset
 =================
@@ -174,22 +211,45 @@ through it, and a pattern generator must account for the parity of each
 cell's position. ``make scan-shift-top`` shifts every chain on the final
 netlists of both levels.
 
-6 Build and sign-off
+6 Spare cells
+=============
+
+Both levels hold groups of spare cells for function changes that alter
+metal layers alone: 18 groups in the bank and 46 at the top, each with an
+inverter, a buffer, two-input NAND and NOR gates, AND-OR and OR-AND terms,
+an XOR gate, an AND-OR cell that makes a multiplexer with the inverter, a
+scan flip-flop and a tie cell, all of regular threshold
+(``spare_cells.csv``). Every input, the flip-flops' clock pins among them,
+is tied low by its group's tie cell, and every output is open, so the
+spares only leak and the clock tree never reaches them. Their mix,
+placement and distances are given in the CHARR-LLR Floorplan Note,
+sections 1.4 and 2.4.
+
+A change in the bank is made once in the bank's layout and reaches all
+eight placements through its GDS and views. A change that uses a spare
+cuts the inputs it needs from the tie net and joins them, and the output,
+to the changed nets. A spare flip-flop's clock pin is joined to the nearest
+clock leaf net of the registers whose enable it shares, and the change is
+timed and its hold mended at the ECO like any other. The base layers,
+fill and taps stay as they are.
+
+7 Build and sign-off
 ====================
 
 The repository builds with make from its own checkout, and ``make signoff``
 runs the whole sequence below from an empty ``build/``:
 
 1. ``final-bank bank-views``: the bank to GDS, its ECO and its views.
-2. ``final-top``: the top on the bank's views to GDS, merged with the
-   banks' GDS.
+2. ``final-top``: the top on the bank's budget views to GDS, merged with
+   the banks' GDS.
 3. ``signoff run`` of ``signoff/llr_bank.toml`` and then of
    ``signoff/charr_llr.toml``, each recording its figures in
    ``runs/signoff.csv``.
 4. The project's own checks on the final layouts: scan shift of both
    levels, the four-state reset check, both floorplan checks, SLVT share,
-   idle power, added static drop, flat timing and the emit latency on the
-   routed netlist.
+   idle power, added static drop, flat timing, the emit latency on the
+   routed netlist, the budgets of both sides, the spare report and the
+   testbench's runs under the bank port monitor.
 
 It ends with one summary line a step in ``build/release/summary.txt`` and
 fails if any step fails. The bank is signed off before the top, since the
@@ -197,7 +257,7 @@ top reads the bank's views. Each level's sign-off configuration includes
 its locked limits, and ``signoff/pending``, where it exists, lists what
 stays open, with its figure and cause.
 
-7 Design rule caveat
+8 Design rule caveat
 ====================
 
 The kit's integrated clock gate cells (every ``ICG`` variant of the
