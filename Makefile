@@ -49,8 +49,8 @@ $(TECH_LEF_COPY): $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 # Layout stages; each keeps its database, so a run restarts where its inputs changed
 BANK_FLOORPLAN_HOOKS := flow/common/outline.tcl flow/common/pins.tcl flow/common/scan_swap.tcl \
-                        flow/llr_bank/pins.tcl flow/llr_bank/macros.tcl flow/llr_bank/pdn.tcl flow/common/spares.tcl
-BANK_PLACE_HOOKS     := flow/common/scan_chains.tcl flow/common/scan_stitch.tcl
+                        flow/llr_bank/pins.tcl flow/llr_bank/macros.tcl flow/llr_bank/pdn.tcl
+BANK_PLACE_HOOKS     := flow/common/scan_chains.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl
 
 $(BANK_RES)/1_synth.odb: $(BANK_NET) $(BANK_SDC) $(BANK_BUDGETS) flow/llr_bank/config.mk $(TECH_LEF_COPY)
 	mkdir -p $(BANK_RES)
@@ -132,9 +132,9 @@ TOP_RES     := $(call orfs_results,charr_llr,$(TOP_WORK))
 BANK_VIEW_SS := $(BANK_WORK)/views/llr_bank_SS.lib
 BANK_LEF     := $(BANK_WORK)/views/llr_bank.lef
 
-# The bank as its port budgets describe it, for the top's implementation: its
+# The bank as its port budgets describe it, for the top's routed ECO: its
 # input pins ask for the budgets' arrival windows and its outputs give the
-# budgets' clock to output, less the margins, so that the top's repair holds
+# budgets' clock to output, less the margins, so that the top's ECO holds
 # every bank pin to the budgets in force (scripts/budget_view.py). Sign-off
 # and every own timing check keep the bank's own views.
 BANK_BUDGET_WORK  := $(BANK_WORK)/budget_views
@@ -169,10 +169,10 @@ $(TOP_NET): $(TOP_RTL) $(TOP_SDC) $(BANK_VIEWS) tools/synth.tcl tools/flow.mk fl
 
 TOP_FLOORPLAN_HOOKS := flow/common/pins.tcl flow/common/scan_swap.tcl flow/charr_llr/units.tcl \
                        flow/charr_llr/outline.tcl flow/charr_llr/floorplan_figures.tcl \
-                       flow/charr_llr/pins.tcl flow/charr_llr/banks.tcl flow/charr_llr/pdn.tcl flow/common/spares.tcl
-TOP_PLACE_HOOKS     := flow/common/scan_chains.tcl flow/charr_llr/scan_stitch.tcl
+                       flow/charr_llr/pins.tcl flow/charr_llr/banks.tcl flow/charr_llr/pdn.tcl
+TOP_PLACE_HOOKS     := flow/common/scan_chains.tcl flow/charr_llr/scan_stitch.tcl flow/common/spares.tcl
 
-$(TOP_RES)/1_synth.odb: $(TOP_NET) $(TOP_SDC) $(BANK_VIEWS) $(BANK_BUDGET_VIEWS) flow/charr_llr/config.mk $(TECH_LEF_COPY)
+$(TOP_RES)/1_synth.odb: $(TOP_NET) $(TOP_SDC) $(BANK_VIEWS) flow/charr_llr/config.mk $(TECH_LEF_COPY)
 	mkdir -p $(TOP_RES)
 	cp $(TOP_NET) $(TOP_RES)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RES)/1_2_yosys.sdc
@@ -219,7 +219,7 @@ $(TOP_RES)/5_3_fillcell.odb: $(TOP_RES)/5_1_grt.odb
 # by round and undoes a round that makes things worse (tools/routed_repair.tcl).
 $(TOP_RES)/5_4_eco.odb: export ECO_BANK_SLOW := $(BANK_BUDGET_WORK)/llr_bank_SS.lib
 $(TOP_RES)/5_4_eco.odb: export ECO_BANK_FAST := $(BANK_BUDGET_WORK)/llr_bank_FF.lib
-$(TOP_RES)/5_4_eco.odb: $(TOP_RES)/5_3_fillcell.odb tools/routed_repair.tcl
+$(TOP_RES)/5_4_eco.odb: $(TOP_RES)/5_3_fillcell.odb $(BANK_BUDGET_VIEWS) tools/routed_repair.tcl
 	$(call routed_repair,charr_llr,$(TOP_WORK)/eco1,$(TOP_SDC),$(TOP_VT),,$<,$@)
 
 $(TOP_RES)/5_route.odb: $(TOP_RES)/5_4_eco.odb

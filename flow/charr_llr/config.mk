@@ -25,14 +25,18 @@ export LEVEL_SDC       = $(SDC_FILE)
 export ASAP7_USE_VT    = RVT LVT
 export CORNER          = WC
 export CORNERS         = slow fast
-# The flow times the banks by their budget views, which hold the top to the
-# budgets in force; the tree's balance reads the bank's own view.
+# Placement and the tree time the banks by their own views, which weigh each
+# path by the crossing as it is. Timed by the budget views from placement
+# on, the placer pulled the crossbar's ready registers toward the banks'
+# ready pins, whose budget gives the top 250 ps less than the bank does,
+# and their paths to the grant registers missed setup by 11.0 ps at
+# sign-off (top-route-65). The routed ECO holds the top to the budgets
+# through the budget views (Makefile, 5_4_eco.odb).
 export BANK_VIEWS      = $(PROJECT_ROOT)/build/llr_bank/views
-export BANK_BUDGETS    = $(PROJECT_ROOT)/build/llr_bank/budget_views
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/llr_bank.lef
-export ADDITIONAL_LIBS = $(BANK_BUDGETS)/llr_bank_SS.lib
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(BANK_BUDGETS)/llr_bank_SS.lib
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(BANK_BUDGETS)/llr_bank_FF.lib
+export ADDITIONAL_LIBS = $(BANK_VIEWS)/llr_bank_SS.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/llr_bank_SS.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/llr_bank_FF.lib
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -217,12 +221,15 @@ export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/llr_bank/final.gds
 # ------------------------------------------------------------------------------
 
 # The bank's mix and prefix, placed the same way (flow/common/spares.tcl)
-export POST_PDN_TCL   = $(FLOW_COMMON)/spares.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/spares.tcl
 export SPARE_PREFIX   = spare_
 export SPARE_CELLS    = INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
                         AOI22xp5_ASAP7_75t_R OAI22xp5_ASAP7_75t_R XOR2xp5_ASAP7_75t_R AO22x1_ASAP7_75t_R \
                         SDFHx1_ASAP7_75t_R
 export SPARE_TIE      = TIELOx1_ASAP7_75t_R
+# The flow passes the macro halo to the floorplan stage alone
+export SPARE_HALO_X   = $(MACRO_ROWS_HALO_X)
+export SPARE_HALO_Y   = $(MACRO_ROWS_HALO_Y)
 export SPARE_DISTANCE = 30
 # 37,325 placed and some 1,800 tree, gate copy and hold cells for 26,980
 # synthesized in release 1.2

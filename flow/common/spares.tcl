@@ -1,5 +1,5 @@
 # ==============================================================================
-# spares.tcl - spare cell groups in the rows before placement
+# spares.tcl - spare cell groups in the rows after global placement
 # ==============================================================================
 
 # Each group holds one cell of every kind of SPARE_CELLS and one tie cell,
@@ -8,7 +8,11 @@
 # less the group's extent, of a centre. Holes left by macros and cut rows
 # then get a group at their farthest point, and more groups go to the
 # farthest points until the spares make SPARE_SHARE of the cells expected at
-# the end of the flow. The spares are FIXED, so the placer works around them.
+# the end of the flow. The groups go in after global placement and before
+# legalization, and stay FIRM, so the legalizer moves the level's own cells
+# aside. Inserted before global placement, they changed the bank's placement
+# enough that its tree took 47 leaf buffers in place of 24 and 0.094 mW more
+# clock power (bank-route-32).
 
 # The flow sources hooks inside a procedure; the procedures here read these
 global units segments keep_outs taken site_width row_height widths
@@ -17,6 +21,12 @@ set block  [ord::get_db_block]
 set db     [ord::get_db]
 set units  [$block getDbUnitsPerMicron]
 set prefix $::env(SPARE_PREFIX)
+
+foreach inst [$block getInsts] {
+    if {[string match "${prefix}*" [$inst getName]]} {
+        utl::error FLW 1006 "Spares: [$inst getName] is already in the design"
+    }
+}
 
 proc spare_um {value} {
     return [expr {double($value) / $::units}]
@@ -106,8 +116,8 @@ foreach inst [$block getInsts] {
         lappend keep_outs [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
                                 [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
     } else {
-        set halo_x [spare_dbu $::env(MACRO_ROWS_HALO_X)]
-        set halo_y [spare_dbu $::env(MACRO_ROWS_HALO_Y)]
+        set halo_x [spare_dbu $::env(SPARE_HALO_X)]
+        set halo_y [spare_dbu $::env(SPARE_HALO_Y)]
         lappend keep_outs [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
                                 [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
     }
@@ -117,7 +127,8 @@ foreach blockage [$block getBlockages] {
     lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# Taps and any other placed cell, as spans of each row
+# Taps and any other fixed cell, as spans of each row; the level's own cells
+# are not legal yet and move aside
 set taken [dict create]
 set design_cells 0
 foreach inst [$block getInsts] {
@@ -128,7 +139,7 @@ foreach inst [$block getInsts] {
     if {[$master getType] eq "CORE"} {
         incr design_cells
     }
-    if {![$inst isPlaced]} {
+    if {![$inst isFixed]} {
         continue
     }
     set box [$inst getBBox]

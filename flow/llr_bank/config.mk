@@ -152,13 +152,16 @@ export ECO_HOLD_MARGIN  = 5
 # ------------------------------------------------------------------------------
 
 # Groups of spare gates and a scan flip-flop for metal-only changes, placed
-# after the supply grid and before global placement (flow/common/spares.tcl)
-export POST_PDN_TCL   = $(FLOW_COMMON)/spares.tcl
+# after global placement and before legalization (flow/common/spares.tcl)
+export PRE_DETAIL_PLACE_TCL = $(FLOW_COMMON)/spares.tcl
 export SPARE_PREFIX   = spare_
 export SPARE_CELLS    = INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
                         AOI22xp5_ASAP7_75t_R OAI22xp5_ASAP7_75t_R XOR2xp5_ASAP7_75t_R AO22x1_ASAP7_75t_R \
                         SDFHx1_ASAP7_75t_R
 export SPARE_TIE      = TIELOx1_ASAP7_75t_R
+# The flow passes the macro halo to the floorplan stage alone
+export SPARE_HALO_X   = $(MACRO_ROWS_HALO_X)
+export SPARE_HALO_Y   = $(MACRO_ROWS_HALO_Y)
 # Longest distance from a cell of the bank to the nearest spare of each kind
 export SPARE_DISTANCE = 20
 # Spares as a share of the final standard cells, in percent, and the final
