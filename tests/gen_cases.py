@@ -813,7 +813,62 @@ def case_commands(case):
     case.emit(2)
     case.end_emission()
     case.results(38)
+    clear_gaps(case)
     case.end()
+
+
+# Gap between the clears of the abort and of the reopen at a bank, and the
+# cycles from the stream's start to the abort request
+STREAM_BEATS = 96
+CLEAR_GAPS = [(10, 28), (11, 29), (12, 30), (13, 29)]
+
+
+def clear_gaps(case):
+    """Abort and reopen of a slot whose beats still wait in the write buffer of bank 6."""
+    # Every channel streams beats of the filling slot to bank 6 during an
+    # emission with llr_ready low every other cycle, and the abort comes while
+    # the bank still buffers some of them. The reopened slot is filled but for
+    # one beat of bank 6, so a beat counted from before the abort shows in the
+    # full bits.
+    bank = 6
+    first = bank * m.WORDS_PER_BANK
+    hole = first + m.WORDS_PER_BANK - 1
+    plan = [(0, 0, 3), (1, 1, 21), (2, 2, 38), (0, 1, 60)]
+    case.write(m.REG_ERROR_COUNT, 0, 0)
+    emitting, page, die = 2, 0, 63
+    case.open(emitting, page, die, 40)
+    case.fill(emitting, 11, STEADY)
+    case.poll_status(emitting)
+    for number, (gap, delay) in enumerate(CLEAR_GAPS):
+        filling, next_page, next_die = plan[number]
+        case.ready([(HIGH, 1), (LOW, 1), (JUMP, 0)], on_emit=True)
+        case.emit(emitting)
+        case.open(filling, next_page, next_die, 41 + 2 * number)
+        case.fill(filling, number, CONTENTION, first, STREAM_BEATS)
+        case.wait(delay)
+        case.abort(filling)
+        case.model.end_abort(filling)
+        # The open is decided three cycles after its request, and the abort's
+        # clear leaves the sequencer four cycles after its decision
+        case.wait(gap - 2)
+        case.open(filling, next_page, next_die, 42 + 2 * number)
+        case.fill(filling, number + 4, CONTENTION, 0, hole)
+        case.fill(filling, number + 4, CONTENTION, hole + 1, IMAGE_BEATS - hole - 1)
+        case.drain(40, 8000)
+        case.status(filling)
+        case.emit(filling, m.NOT_COMPLETE)
+        # Beats still queued at the abort are dropped at acceptance
+        case.read(m.REG_ERROR_COUNT, at_most=STREAM_BEATS)
+        case.write(m.REG_ERROR_COUNT, 0, 0)
+        case.fill(filling, number + 4, CONTENTION, hole, 1)
+        case.poll_status(filling)
+        case.ready([(HIGH, 0)])
+        case.end_emission()
+        case.results(die)
+        emitting, page, die = filling, next_page, next_die
+    case.emit(emitting)
+    case.end_emission()
+    case.results(die)
 
 
 def case_reset(case):
