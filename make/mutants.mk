@@ -170,3 +170,26 @@ mutant-assumptions-bad:
 	$(call assumption_prepare,$(ASSUMPTION_WORK)/bad)
 	$(call mutant_tasks,$(ASSUMPTION_WORK)/bad,$(ASSUMPTION_BAD),2,trace found) | tee $(ASSUMPTION_WORK)/bad/summary.txt; \
 	  exit $${PIPESTATUS[0]}
+
+# ------------------------------------------------------------------------------
+# Plane memory reads in the bench
+# ------------------------------------------------------------------------------
+
+.PHONY: plane-reads-bad
+
+PLANE_READS_RTL := $(MUTANT_WORK)/plane_reads_rtl
+
+# The plane memory model fails a read in the cycle after another. With the
+# chip enable of every plane memory held high, as mutant 96 of the bank's
+# second draw holds that of plane memory 1, the idle run must fail on it.
+plane-reads-bad:
+	rm -rf $(PLANE_READS_RTL) && mkdir -p $(PLANE_READS_RTL)
+	cp rtl/*.v $(PLANE_READS_RTL)/
+	sed -i "s/assign macro_enable = chip_enable & ~scan_en;/assign macro_enable = 1'b1 \& ~scan_en;/" $(PLANE_READS_RTL)/sram_256x64.v
+	test $$(diff rtl/sram_256x64.v $(PLANE_READS_RTL)/sram_256x64.v | grep -c '^>') -eq 1 \
+	  || { echo "the chip enable was not held"; exit 1; }
+	$(call simulate,$(MUTANT_WORK)/plane_reads_bad.log,charr_llr_tb,,tb/charr_llr_tb.sv $(PLANE_READS_RTL)/*.v $(SRAM_MODELS),$(GATE_MODELS),+test=idle); \
+	  status=$$?; grep -m 2 'plane memory read' $(MUTANT_WORK)/plane_reads_bad.log; \
+	  test $$status -ne 0 && grep -q 'plane memory read in two consecutive cycles' $(MUTANT_WORK)/plane_reads_bad.log \
+	    || { echo "the bench passed plane memories enabled in every cycle"; exit 1; }; \
+	  echo "the bench failed on the held chip enable, as it must"
