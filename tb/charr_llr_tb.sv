@@ -598,7 +598,7 @@ module charr_llr_tb;
     text  = "";
     shown = 0;
     for (int lane = 0; lane < 128; lane++) begin
-      if (got[4*lane +: 4] != want[4*lane +: 4]) begin
+      if (got[4*lane +: 4] !== want[4*lane +: 4]) begin
         if (shown < 4) begin
           int cell_index;
           cell_index = 64 * (8 * (word / 4) + lane / 16) + 16 * (word % 4) + lane % 16;
@@ -677,7 +677,9 @@ module charr_llr_tb;
       if (word == 0) begin
         slot_first = cycle;
       end
-      if ({llr_tag, llr_data} != want) begin
+      // Compared with unknown bits, so that a four-state simulator also
+      // fails a lane that reads outside its table
+      if ({llr_tag, llr_data} !== want) begin
         if (mismatch_prints < PRINT_LIMIT) begin
           mismatch_prints++;
           fail($sformatf("emission %0d word %0d: tag %h want %h, %s", words_taken / WORDS, word,
