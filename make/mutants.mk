@@ -136,20 +136,20 @@ top_clear_sources := $(addprefix rtl/,clock_gate.v bank_ingress.v) \
                      $(addprefix $(MUTANT_TESTS)/,cell_models.v top_clear_miter.sv top_clear_probes.ys \
                        top_clear.sby)
 
-# Mutant 103 of the second draw, the clear no longer dropping the buffer
-# entries of its slot
+# Mutant 104 of the top's second draw (103 on the RTL of the first review),
+# the clear no longer dropping the buffer entries of its slot
 clear_mutant_edit := -e 's/^module bank_ingress (/module bank_ingress_mutant (/' \
                      -e "s/end else if (clear & (entry_slot\[2\*entry +: 2\] == clear_slot)) begin/end else if (1'b0) begin/"
 
 # Tasks as job:task, the bank's first, since the top's emission proof
 # rests on it. Every bad task must fail with a trace.
 ASSUMPTION_PROOFS := top_bank:idle top_ports:m29 top_ports:m0 top_ports:m97 top_ports:m107 \
-                     top_ports:table top_ports:table_apart top_clear:kept_gone
+                     top_ports:table top_ports:table_apart top_clear:kept_gone top_clear:kept_gone_ten
 ASSUMPTION_BAD    := top_bank:idle_short top_bank:idle_one_word top_bank:idle_unreset \
                      top_ports:m29_witness top_ports:m29_bad top_ports:m0_witness top_ports:m0_bad \
                      top_ports:m97_bad top_ports:m107_witness top_ports:m107_bad \
                      top_ports:table_witness top_ports:table_bad \
-                     top_clear:kept_witness top_clear:kept_bad top_clear:ready_bad \
+                     top_clear:kept_witness top_clear:kept_bad top_clear:ready_bad top_clear:fill_bad \
                      top_ports:clear_gap_witness top_ports:clear_gap_bad
 
 # $(call assumption_prepare,folder)

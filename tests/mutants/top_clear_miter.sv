@@ -252,6 +252,58 @@ module top_clear_miter (
   end
 `endif
 
+  // --------------------------------------------------------------------------
+  // Bounds for the proof by induction
+  // --------------------------------------------------------------------------
+
+  // A beat comes only four cycles after the ready, and the ready falls at
+  // three entries, so the buffer holds at most five. Reads never come in two
+  // cycles in a row, so a held entry moves one place forward in every two
+  // cycles. An entry kept at a clear from place four or nearer has therefore
+  // left within ten cycles: twice its place plus its cycles since the clear
+  // stays at most eight, or nine in a cycle after a read.
+`ifdef BOUNDS
+  reg [4:0] kept_age [0:7];
+  integer   aged;
+
+  initial begin
+    for (aged = 0; aged < 8; aged = aged + 1) begin
+      kept_age[aged] = 5'd0;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (aged = 0; aged < 8; aged = aged + 1) begin
+      if (reset || (beat_valid && mutant_write_pointer == aged[2:0])) begin
+        kept_age[aged] <= 5'd0;
+      end else if (cleared_now[aged] && held[aged] && mutant_valid[aged]) begin
+        kept_age[aged] <= 5'd1;
+      end else if (kept[aged] && kept_age[aged] != 5'd31) begin
+        kept_age[aged] <= kept_age[aged] + 5'd1;
+      end
+    end
+  end
+
+  always @($global_clock) begin
+    assert (first || armed);
+    assert (!armed || mutant_fill <= `FILL_MOST);
+    assert (!armed || mutant_fill[2:0] == mutant_write_pointer - mutant_read_pointer);
+  end
+
+  generate
+    for (index = 0; index < 8; index = index + 1) begin : g_bound
+      wire [2:0] place = index - mutant_read_pointer;
+
+      always @(*) begin
+        if (!clk && armed && kept[index] && held[index]) begin
+          assert ({3'd0, place, 1'b0} + {1'b0, kept_age[index]} <= 6'd8 + {5'd0, read_issue_q});
+          assert ({1'b0, kept_age[index]} == since_clear[mutant_entry_slot[2*index +: 2]]);
+        end
+      end
+    end
+  endgenerate
+`endif
+
 `ifdef READY_SAME
   always @($global_clock) begin
     assert (!armed || golden_ready == mutant_ready);
