@@ -22,9 +22,9 @@ emit_mutants       := m107:rtl/bank_emit_control.v
 # Tasks as job:task. The proofs must pass. Each bad task keeps a proof's
 # assumptions and claims something false, or drops the assumption that the
 # proof needs, and must fail with a trace.
-MUTANT_PROOFS := sequencer:m29 ingress:m0 ingress:fill_south ingress:fill_north \
+MUTANT_PROOFS := sequencer:m29 sequencer:clear_gap ingress:m0 ingress:fill_south ingress:fill_north \
                  ingress:m97_south ingress:m97_north emit:reads_apart emit:m107
-MUTANT_BAD    := sequencer:m29_witness sequencer:m29_bad ingress:m0_witness ingress:m0_bad \
+MUTANT_BAD    := sequencer:m29_witness sequencer:m29_bad sequencer:clear_gap_bad ingress:m0_witness ingress:m0_bad \
                  ingress:fill_bad ingress:m97_south_witness ingress:m97_north_witness ingress:m97_bad \
                  emit:m107_witness emit:m107_bad emit:reads_apart_bad
 

@@ -185,6 +185,43 @@ module sequencer_miter (
 `endif
 
   // --------------------------------------------------------------------------
+  // Clears of one slot apart
+  // --------------------------------------------------------------------------
+
+  // CLEAR_GAP claims that two clears of one slot leave the command stage at
+  // least that many cycles apart, counted again from each reset. The two
+  // registers from the stage to a bank's command port delay every clear
+  // alike, and a reset drops what is in them.
+`ifdef CLEAR_GAP
+  reg [5:0] since_clear [0:3];
+  integer   slot;
+
+  initial begin
+    for (slot = 0; slot < 4; slot = slot + 1) begin
+      since_clear[slot] = 6'd63;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (slot = 0; slot < 4; slot = slot + 1) begin
+      if (!reset_n) begin
+        since_clear[slot] <= 6'd63;
+      end else if (golden_stage_valid && golden_stage_op && golden_stage_slot == slot[1:0]) begin
+        since_clear[slot] <= 6'd1;
+      end else if (since_clear[slot] != 6'd63) begin
+        since_clear[slot] <= since_clear[slot] + 6'd1;
+      end
+    end
+  end
+
+  always @($global_clock) begin
+    if (!first && golden_stage_valid && golden_stage_op) begin
+      assert (since_clear[golden_stage_slot] >= `CLEAR_GAP);
+    end
+  end
+`else
+
+  // --------------------------------------------------------------------------
   // Every output in every cycle
   // --------------------------------------------------------------------------
 
@@ -201,5 +238,6 @@ module sequencer_miter (
     assert (golden_status      == mutant_status);
     assert (golden_emit        == mutant_emit);
   end
+`endif
 
 endmodule
