@@ -8,7 +8,7 @@ MUTANT_WORK  ?= $(BUILD)/mutant_proofs
 MUTANT_TESTS := tests/mutants
 
 # Files of each proof job, the mutants it builds and the module each comes from
-MUTANT_JOBS        := sequencer ingress emit
+MUTANT_JOBS        := sequencer ingress emit config
 sequencer_sources  := rtl/clock_gate.v rtl/reg_file.v rtl/slot_sequencer.v \
                       $(addprefix $(MUTANT_TESTS)/,cell_models.v sequencer_miter.sv sequencer.sby)
 sequencer_mutants  := m29:rtl/slot_sequencer.v
@@ -18,15 +18,20 @@ ingress_mutants    := m0:rtl/bank_ingress.v m97:rtl/bank_ingress.v
 emit_sources       := rtl/clock_gate.v rtl/bank_emit_control.v \
                       $(addprefix $(MUTANT_TESTS)/,cell_models.v emit_miter.sv emit_probes.ys emit.sby)
 emit_mutants       := m107:rtl/bank_emit_control.v
+config_sources     := rtl/clock_gate.v rtl/sram_128x64.v rtl/bank_config.v \
+                      $(addprefix $(MUTANT_TESTS)/,cell_models.v config_miter.sv config_probes.ys config.sby)
+config_mutants     := m15:rtl/bank_config.v m91:rtl/bank_config.v m95:rtl/bank_config.v
 
 # Tasks as job:task. The proofs must pass. Each bad task keeps a proof's
 # assumptions and claims something false, or drops the assumption that the
 # proof needs, and must fail with a trace.
 MUTANT_PROOFS := sequencer:m29 sequencer:clear_gap ingress:m0 ingress:fill_south ingress:fill_north \
-                 ingress:m97_south ingress:m97_north emit:reads_apart emit:m107
+                 ingress:m97_south ingress:m97_north emit:reads_apart emit:m107 \
+                 config:m15 config:m91 config:m95
 MUTANT_BAD    := sequencer:m29_witness sequencer:m29_bad sequencer:clear_gap_bad ingress:m0_witness ingress:m0_bad \
                  ingress:fill_bad ingress:m97_south_witness ingress:m97_north_witness ingress:m97_bad \
-                 emit:m107_witness emit:m107_bad emit:reads_apart_bad
+                 emit:m107_witness emit:m107_bad emit:reads_apart_bad \
+                 config:m15_witness config:m15_bad config:m91_bad
 
 # $(call mutant_prepare,folder): a folder for each job. Each mutant is a
 # copy of its module, renamed, with exactly one line edited.
