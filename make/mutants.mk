@@ -198,3 +198,26 @@ plane-reads-bad:
 	  test $$status -ne 0 && grep -q 'plane memory read in two consecutive cycles' $(MUTANT_WORK)/plane_reads_bad.log \
 	    || { echo "the bench passed plane memories enabled in every cycle"; exit 1; }; \
 	  echo "the bench failed on the held chip enable, as it must"
+
+# ------------------------------------------------------------------------------
+# Unknown lanes in the bench
+# ------------------------------------------------------------------------------
+
+.PHONY: unknown-lanes-bad
+
+UNKNOWN_LANES_RTL := $(MUTANT_WORK)/unknown_lanes_rtl
+
+# The bench compares every LLR word bit for bit. With every lane's table
+# select moved past the table, as mutant 21 of the bank's second draw moves
+# that of lane 14, a four-state run of workload must fail on unknown lanes.
+unknown-lanes-bad:
+	rm -rf $(UNKNOWN_LANES_RTL) && mkdir -p $(UNKNOWN_LANES_RTL)
+	cp rtl/*.v $(UNKNOWN_LANES_RTL)/
+	sed -i "s/assign llr_next = llr_table\[4\*region +: 4\];/assign llr_next = llr_table[4*region + 128 +: 4];/" $(UNKNOWN_LANES_RTL)/bank_lane.v
+	test $$(diff rtl/bank_lane.v $(UNKNOWN_LANES_RTL)/bank_lane.v | grep -c '^>') -eq 1 \
+	  || { echo "the table select was not moved"; exit 1; }
+	$(call simulate,$(MUTANT_WORK)/unknown_lanes_bad.log,charr_llr_tb,,tb/charr_llr_tb.sv $(UNKNOWN_LANES_RTL)/*.v $(SRAM_MODELS),$(GATE_MODELS),+test=workload); \
+	  status=$$?; grep -m 1 'lanes differ' $(MUTANT_WORK)/unknown_lanes_bad.log; \
+	  test $$status -ne 0 && grep -q 'word 0: .* got x want' $(MUTANT_WORK)/unknown_lanes_bad.log \
+	    || { echo "the bench passed unknown lanes"; exit 1; }; \
+	  echo "the bench failed on unknown lanes, as it must"
