@@ -632,7 +632,11 @@ figures that the limits judge:
   ``reg_ack`` to the first ``llr_valid``, at most 10
 
 The testbench runs, selected by ``+test=NAME``, are listed below. Each
-checks every output word and tag against the model.
+checks every output word and tag against the model, bit for bit, so that
+an unknown lane fails in a four-state simulator. In every run the
+simulation model of the plane memory also fails a read that follows
+another in the next cycle, which the bank never makes (sections 3.3 and
+3.4), so a plane memory enabled outside its writes and reads fails the run.
 
 ================ ==========================================================
 Run              Contents
@@ -653,8 +657,11 @@ Run              Contents
                  and then aborted, an ``EMIT`` while the previous slot's
                  last words wait in the buffer, an abort at once followed
                  by a reopen under contention, a proposal read as the
-                 slot turns FREE, and a slot aborted while it fills during
-                 a stalled emission, reopened at once and completed.
+                 slot turns FREE, a slot aborted while it fills during
+                 a stalled emission, reopened at once and completed, and
+                 four aborts of a slot whose beats still wait in the write
+                 buffer of bank 6, each reopened so that the two clears
+                 reach the banks 10, 11, 12 and 13 cycles apart.
 ``reset``        Reset in mid-traffic and mid-emission, a beat offered in
                  every cycle around reset entry, an access in the first
                  cycle after reset, and every status, proposal, histogram

@@ -188,7 +188,11 @@ those of the timing checks alone, and the whole sign-off of both final
 layouts is the release run (``release-1.0.rst``).
 ``mutant-assumptions-first.rst`` records the proofs of the bank port
 assumptions at the top on the RTL, and ``mutants-review-first.rst`` a
-second mutant draw and the testbench sections that answer it.
+second mutant draw and the testbench sections that answer it. The draws
+and proofs were repeated on the RTL of releases 1.1 and 1.2
+(``mutants-rerun.rst``), and ``mutants-third.rst`` records the testbench
+section, the plane memory check and the proof jobs that answer the
+survivors left open there, with both draws of both levels run again.
 
 The rows ``release-1.0`` are the whole sign-off runs of ``make signoff``
 on a fresh clone of commit 0460bd4 (``release-1.0.rst``, section 1), and
