@@ -58,7 +58,8 @@ with the change in every bank in the simulator. In the mutant the two
 beats stay valid through the abort's clear, but they are written and
 counted within two cycles, and the reopen's clear then sets the count to
 zero. Over the whole run no bank's buffer held more than four entries.
-Section 4 gives the proof that such beats always leave in time.
+Section 4 gives the proofs that such beats always leave in time, and the
+one link between them that is argued.
 
 1.2 Plane memory reads
 ----------------------
@@ -255,11 +256,20 @@ claims at most four entries, finds a trace. The new task
 register port, sends two clears of one slot at least 10 cycles apart from
 each reset, and ``clear_gap_bad`` finds a trace of 10 cycles. From the
 sequencer's command stage a clear passes the broadcast register and the
-bank's command port register, the same two registers for every clear, and
-a reset of either drops it. This link was read from the RTL and is not
-proved. ``top_ports`` with the same claim of 10 cycles at every bank was
-tried and left out: k-induction of depth 24 failed on an unreachable
-state, and PDR did not finish in 900 s.
+bank's command port register, the same two registers for every clear.
+Across a reset the two claims differ. The bank's port register has no
+reset, so a clear that leaves the stage just before the sequencer's reset
+can reach a bank in the first cycle after the bank's own reset, and a
+clear of the slot opened again at once might follow it in fewer than 10
+cycles. The late clear finds the buffer emptied by the reset, and no beat of its
+slot enters the block before the slot is opened again, which needs the
+next clear, so it keeps nothing. This link was read from the RTL and is
+not proved. The claim of 10 cycles at every bank in ``top_ports`` was
+tried and left out: k-induction of depth 24 failed, PDR did not finish in
+900 s, and with the sequencer's claim taken as an assumption the
+induction still failed on a trace of the late clear above, whose
+reachability was not settled. A bounded search of the same claim from
+the start, 100 steps (50 cycles) deep, found no trace.
 
 Mutant 21 sets bit 7 of the select of lane 14 into the 128-bit LLR table,
 which puts every select outside the table. Verilator masks the index to
@@ -316,8 +326,8 @@ The items below are open after these runs.
   4. It is caught only by a four-state simulator, which sign-off does not
   run.
 * Top mutant 104 stays a survivor of the draw. Its proof rests on the two
-  registers from the sequencer's stage to a bank's command port, argued
-  and not proved.
+  registers from the sequencer's stage to a bank's command port and on a
+  clear that may pass a reset, argued and not proved (section 4).
 * The config job models the emission control's table reads from the RTL
   and does not prove them.
 
