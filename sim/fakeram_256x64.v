@@ -38,7 +38,9 @@ module fakeram_256x64 (
   // in consecutive cycles. The clock arrives gated, so consecutive cycles
   // are told by a low phase shorter than twice the high phase before it. The
   // check waits for 16 enabled edges, by which the bank's reset has acted
-  // from any start.
+  // from any start. Formal tools read this model as a black box and take
+  // no real-valued time, so the check stands outside synthesis.
+`ifndef SYNTHESIS
   realtime rise_time;
   realtime fall_time;
   reg      read_last;
@@ -69,5 +71,6 @@ module fakeram_256x64 (
       edges = edges + 1;
     end
   end
+`endif
 
 endmodule
