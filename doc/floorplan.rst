@@ -141,37 +141,39 @@ stops on a flip-flop so marked (ODB-0370). The scan swap, stitch and
 reorder, the clock balance steps, the placed report and the analyses
 leave every cell whose name starts with ``spare_`` out.
 
-The groups are placed after the supply grid and before global placement,
-as FIXED cells in the bank's own rows, on sites, clear of the taps and
-outside the memories' halos. The placer then spreads the bank's own cells
-around them. Groups added after placement would have to find room among
-placed and timed cells, so they would stand where the placement happens
-to be sparse rather than where the distance target needs them. A group
+The groups are placed after global placement and before legalization, as
+FIRM cells in the bank's own rows, on sites, clear of the taps and outside
+the memories' halos, and the legalizer moves the bank's own cells aside.
+Put in before global placement, as first built (``bank-spare-1`` and
+``bank-route-32``), they changed the bank's placement enough that its
+clock tree took 47 leaf buffers in place of 24 and its sign-off power rose
+from 23.83 to 23.89 mW, which eight banks would have taken from the top's
+power limit. After global placement the bank signs off at 23.76 mW. A group
 is two rows high and 2.16 um wide, and its farthest cell centre lies
 1.0 um from the group centre. Group centres stand on a square grid over
 the free rows whose pitch keeps every point of the rows within the
 distance limit less that extent and less 0.75 um for the sampling of
 the rows. Groups are then added at the farthest points until the spares also
 make 1% of the cells expected at the end of the flow, 1.25 times the
-count at the floorplan. The results of ``bank-spare-1`` are listed below,
-as ``make spare-report`` measured them on the final layout.
+count at placement. The results of release 1.3 (``bank-route-33``) are
+listed below, as ``make spare-report`` measured them on the final layout.
 
 =================================== ================ ======================
-Figure                              Target           ``bank-spare-1``
+Figure                              Target           Release 1.3
 =================================== ================ ======================
 Groups, grid pitch                  every kind in    18 groups, 25.8 um
                                     each group       (three columns of six)
-Spares against placed cells (fill,  at least 1%      162 of 12,270, 1.32%
+Spares against placed cells (fill,  at least 1%      162 of 12,210, 1.33%
 taps and decap left out)
-Own cell to the nearest spare of    at most 20 um    17.55 um (``XOR2xp5``),
-each kind, centre to centre                          16.41 to 17.21 um for
+Own cell to the nearest spare of    at most 20 um    17.34 um (``XOR2xp5``),
+each kind, centre to centre                          16.36 to 17.20 um for
                                                      the other kinds
 Inputs and clock pins tied,         all              432 of 432 inputs,
 outputs open                                         18 of 18 clock pins
 =================================== ================ ======================
 
 The map below shows the memories and the 18 groups alone, from the final
-layout of ``bank-spare-1``.
+layout of release 1.3.
 
 .. image:: images/llr_bank_spares.png
    :width: 250
@@ -303,25 +305,26 @@ the east edge 33.
 ---------------
 
 The top holds groups of the bank's mix (section 1.4), placed by the same
-step before global placement in the top's own rows, outside the banks'
+step after global placement in the top's own rows, outside the banks'
 halos of 1.08 um. The distance limit is 30 um, since the strips are long
 and narrow around the bank array, and the count at the end of the flow is
-taken as 1.5 times that at the floorplan. The results of ``top-spare-1``
-are listed below.
+taken as 1.5 times that at placement. The results of release 1.3
+(``top-route-66``) are listed below.
 
 =================================== ================ ======================
-Figure                              Target           ``top-spare-1``
+Figure                              Target           Release 1.3
 =================================== ================ ======================
-Groups, grid pitch                  every kind in    46 groups (42 on the
-                                    each group       grid, 4 for holes),
-                                                     39.9 um
-Spares against placed cells (fill,  at least 1%      414 of 37,946, 1.09%
+Groups, grid pitch                  every kind in    61 groups (42 on the
+                                    each group       grid, 19 for holes and
+                                                     count), 39.9 um
+Spares against placed cells (fill,  at least 1%      549 of 37,634, 1.46%
 taps and decap left out)
-Own cell to the nearest spare of    at most 30 um    27.54 um (``XOR2xp5``),
-each kind, centre to centre                          27.02 to 27.41 um for
-                                                     the other kinds
-Inputs and clock pins tied,         all              1,104 of 1,104 inputs,
-outputs open                                         46 of 46 clock pins
+Own cell to the nearest spare of    at most 30 um    25.72 um
+each kind, centre to centre                          (``AOI22xp5``), 25.43
+                                                     to 25.70 um for the
+                                                     other kinds
+Inputs and clock pins tied,         all              1,464 of 1,464 inputs,
+outputs open                                         61 of 61 clock pins
 =================================== ================ ======================
 
 A spare flip-flop of the top is clocked as in the bank, from the nearest

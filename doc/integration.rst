@@ -215,7 +215,7 @@ netlists of both levels.
 =============
 
 Both levels hold groups of spare cells for function changes that alter
-metal layers alone: 18 groups in the bank and 46 at the top, each with an
+metal layers alone: 18 groups in the bank and 61 at the top, each with an
 inverter, a buffer, two-input NAND and NOR gates, AND-OR and OR-AND terms,
 an XOR gate, an AND-OR cell that makes a multiplexer with the inverter, a
 scan flip-flop and a tie cell, all of regular threshold

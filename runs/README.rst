@@ -150,6 +150,20 @@ bank-spare-1         llr_bank ECO          +15.3     0           +4.4     n/a   
 bank-spare-1         llr_bank sign-off     +16.9     0           +3.3     n/a      n/a   n/a
                               timing
 top-spare-1          top      ECO          +35.3     0           +10.2    n/a      0     n/a
+top-route-61         top      ECO          -23.5     -233.6      +10.0    n/a      n/a   n/a
+top-route-62         top      ECO          +24.3     0           +9.5     n/a      n/a   n/a
+bank-route-32        llr_bank sign-off     +13.6     0           +7.9     n/a      0     n/a
+top-route-63         top      sign-off     +87.5     0           -1.4     n/a      0     n/a
+top-route-64         top      ECO          -118.3    -5,602.2    +10.1    n/a      n/a   n/a
+bank-route-33        llr_bank ECO          +22.8     0           +5.5     n/a      n/a   n/a
+top-route-65         top      sign-off     -11.0     -11.4       +2.3     n/a      n/a   n/a
+                              timing
+top-route-66         top      sign-off     +21.9     0           +3.2     n/a      n/a   n/a
+                              timing
+top-route-68         top      ECO          +25.7     0           +9.7     n/a      n/a   n/a
+top-route-69         top      ECO          +11.6     0           +9.5     n/a      n/a   n/a
+release-1.3          llr_bank sign-off     +27.9     0           +5.7     n/a      0     n/a
+release-1.3          top      sign-off     +21.9     0           +3.2     1        0     n/a
 ==================== ======== ============ ========= =========== ======== ======== ===== ===========
 
 The area is that of the standard cells after placement repair, without taps
@@ -252,3 +266,19 @@ of commit a0b46b2 (``release-1.2.rst``).
 ``bank-spare-1`` and ``top-spare-1`` are the first builds with spare cells,
 from commit 0765c31 at 4 threads, the top on that bank
 (``spares-first.rst``).
+The runs from ``top-route-61`` on are recorded in
+``budget-contract-first.rst``. ``top-route-61`` and ``-62`` ran on
+``bank-route-31``, the first with the ingress data's drafted budget.
+``bank-route-32`` put the spares in before global placement and
+``bank-route-33`` after it; ``top-route-63`` and ``-64`` ran on the first,
+the later tops on the second. The sign-off rows of ``bank-route-32`` and
+``top-route-63`` are whole runs without ``--record``; the top's failed its
+hold. ``top-route-64`` was built at a placement density of 0.57, and its
+side of the budgets failed. ``top-route-67`` was ``top-route-66`` built at 4
+threads, and its layout was the same, so it has no row.
+``top-route-68`` (router seed 2) and ``-69`` (placement density 0.54) are
+the second tops on the final bank, each of which meets the budgets on both
+sides (``release-1.3.rst``). The final pair of release 1.3 is
+``bank-route-33`` and ``top-route-66``, and the rows ``release-1.3`` are
+its whole sign-off runs from a clean clone of commit 7d5c1a1; the top's
+overflow is the one gcell edge one track over the reserve.
