@@ -48,6 +48,8 @@ module bank_emit_control #(
   reg [7:0]              read_word_address;
   reg                    read_last;
   reg                    read_lost;
+  reg                    reread_q;
+  reg                    read_taken;
 
   // Plane word stage
   reg                    plane_valid;
@@ -93,8 +95,9 @@ module bank_emit_control #(
 
   // A read whose data land in a frozen cycle is lost, because the plane word
   // register still serves the previous word. It is issued again in the first
-  // cycle after the hold, and the stages behind it take one empty cycle. No
-  // read is made while frozen, so ingress writes go on during a long hold.
+  // cycle after the hold, and the stages behind it take one empty cycle, so
+  // the data of the repeated read are loaded even if their cycle is frozen.
+  // No read is made while frozen, so ingress writes go on during a long hold.
   assign read_issue   = (front_advance & issue_valid & (issue_segment == {SEGMENT_BITS{1'b0}}))
                       | reread;
   assign read_address = read_lost ? read_word_address : issue_address;
@@ -103,7 +106,8 @@ module bank_emit_control #(
   // Stage enables
   // --------------------------------------------------------------------------
 
-  assign plane_load    = front_advance & read_valid & (read_segment == {SEGMENT_BITS{1'b0}});
+  assign plane_load    = (front_advance & read_valid & (read_segment == {SEGMENT_BITS{1'b0}}) & ~read_taken)
+                       | reread_q;
   assign plane_segment = plane_segment_q;
   assign region_load   = advance & plane_valid;
   assign output_load   = advance & region_valid;
@@ -135,6 +139,8 @@ module bank_emit_control #(
       next_valid   <= 1'b0;
       read_valid   <= 1'b0;
       read_lost    <= 1'b0;
+      reread_q     <= 1'b0;
+      read_taken   <= 1'b0;
       plane_valid  <= 1'b0;
       region_valid <= 1'b0;
       llr_valid    <= 1'b0;
@@ -143,10 +149,16 @@ module bank_emit_control #(
     end else begin
       start_delay1 <= start;
       start_delay2 <= start_delay1;
-      if (hold & read_valid & (read_segment == {SEGMENT_BITS{1'b0}})) begin
+      reread_q <= reread;
+      if (hold & read_valid & (read_segment == {SEGMENT_BITS{1'b0}}) & ~reread_q & ~read_taken) begin
         read_lost <= 1'b1;
       end else if (advance) begin
         read_lost <= 1'b0;
+      end
+      if (hold & reread_q) begin
+        read_taken <= 1'b1;
+      end else if (advance) begin
+        read_taken <= 1'b0;
       end
       if (advance) begin
         region_valid <= plane_valid;

@@ -134,6 +134,7 @@ module charr_llr (
   wire         push;
   wire [511:0] push_data;
   wire         llr_finished;
+  wire         emission_end;
 
   wire         sum_valid;
   wire [15:0]  sum;
@@ -325,6 +326,7 @@ module charr_llr (
     .slot_full        (bank_slot_full),
     .llr_finished     (llr_finished),
     .proposal_written (proposal_write),
+    .emission_end     (emission_end),
     .slot_open        (slot_open),
     .stage_valid      (stage_valid),
     .stage_op         (stage_op),
@@ -412,16 +414,17 @@ module charr_llr (
   // ==========================================================================
 
   hist_reduce u_hist_reduce (
-    .clk        (clk),
-    .reset_n    (north_reset_n),
-    .scan_en    (scan_en),
-    .hist_valid (bank_hist_valid),
-    .hist_count (bank_hist_count),
-    .sum_valid  (sum_valid),
-    .sum        (sum),
-    .sum_index  (sum_index),
-    .bus_addr   (bus_addr),
-    .rdata      (histogram_rdata)
+    .clk          (clk),
+    .reset_n      (north_reset_n),
+    .scan_en      (scan_en),
+    .emission_end (emission_end),
+    .hist_valid   (bank_hist_valid),
+    .hist_count   (bank_hist_count),
+    .sum_valid    (sum_valid),
+    .sum          (sum),
+    .sum_index    (sum_index),
+    .bus_addr     (bus_addr),
+    .rdata        (histogram_rdata)
   );
 
   valley_finder u_valley_finder (

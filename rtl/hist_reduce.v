@@ -7,6 +7,7 @@ module hist_reduce (
   input  wire         reset_n,
   input  wire         scan_en,
 
+  input  wire         emission_end,
   input  wire [7:0]   hist_valid,
   input  wire [103:0] hist_count,
 
@@ -27,7 +28,6 @@ module hist_reduce (
   reg  [14:0]  partial_high;
   reg  [511:0] working;
   reg  [511:0] readable;
-  reg          copy;
   reg          loaded;
 
   wire         capture_clk;
@@ -49,7 +49,6 @@ module hist_reduce (
       partial_valid <= 1'b0;
       sum_valid     <= 1'b0;
       sum_index     <= 5'd0;
-      copy          <= 1'b0;
       loaded        <= 1'b0;
     end else begin
       capture_valid <= &hist_valid;
@@ -59,8 +58,7 @@ module hist_reduce (
       if (sum_valid) begin
         sum_index <= sum_index + 5'd1;
       end
-      copy <= sum_valid & (sum_index == 5'd31);
-      if (copy) begin
+      if (emission_end) begin
         loaded <= 1'b1;
       end
     end
@@ -119,8 +117,8 @@ module hist_reduce (
   // ==========================================================================
 
   // Bin 0 arrives first and is shifted down to the bottom after 32 sums. The
-  // readable copy is taken only when a readout is complete, so the previous
-  // emission's bins can be read until then.
+  // readable copy is taken at the edge at which the sequencer ends the
+  // emission, so the bins change together with the slot state.
   clock_gate u_working_gate (
     .clk         (clk),
     .enable      (sum_valid),
@@ -134,7 +132,7 @@ module hist_reduce (
 
   clock_gate u_readable_gate (
     .clk         (clk),
-    .enable      (copy),
+    .enable      (emission_end),
     .test_enable (scan_en),
     .gated_clk   (readable_clk)
   );

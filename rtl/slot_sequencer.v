@@ -15,6 +15,7 @@ module slot_sequencer (
   input  wire [23:0] slot_full,
   input  wire        llr_finished,
   input  wire        proposal_written,
+  output wire        emission_end,
   output reg  [2:0]  slot_open,
 
   output reg         stage_valid,
@@ -119,8 +120,8 @@ module slot_sequencer (
   wire        open_accept;
   wire        abort_accept;
   wire        emit_accept;
-  wire        open_finish;
   wire        emission_finished;
+  wire        open_finish;
   wire        clear_issue;
   wire [11:0] state_padded;
   wire [7:0]  page_padded;
@@ -220,6 +221,7 @@ module slot_sequencer (
   end
 
   assign emission_finished = llr_seen & proposal_seen;
+  assign emission_end = emission_finished;
 
   always @(*) begin
     for (s = 0; s < 3; s = s + 1) begin

@@ -88,4 +88,4 @@ scheme   = "reset"
 from     = ["rst_n"]
 modes    = ["func"]
 gated_by = ["reset_release"]
-reason   = "asynchronous reset pin, sampled by two-stage synchronizers; a port group's second stage is held until the banks leave reset"
+reason   = "asynchronous reset pin, sampled by two-stage synchronizers; rst_n is held low for at least two cycles of clk (CHARR-LLR Interface Specification, section 7), so every first stage samples it low on entry, and a port group's second stage is held until the banks leave reset"
