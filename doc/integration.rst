@@ -66,13 +66,14 @@ its power and its static drop) is an estimate for the memories.
 ==================
 
 The pins of the block are those of the CHARR-LLR Interface Specification,
-section 3. The channel ports lie along the south edge, each channel over its
-own eighth, the LLR output along the north edge, and ``clk``, ``rst_n``,
-the register port and the scan ports on the west edge. The port budgets at
-the block's pins are those of the CHARR-LLR Design Specification, section
-7.2 (channel ports 470 ps, LLR port 376 ps and register port 518 ps outside
-the block at SS), which ``constraints/charr_llr.func.sdc`` gives. The
-block's own use of the rest is signed off.
+section 2. The channel ports lie along the south edge, each channel over
+its own eighth, the LLR output along the north edge, ``clk``, ``rst_n`` and
+the register port on the west edge, and the scan ports on the east edge,
+with ``scan_en`` at its middle. The port budgets at the block's pins are
+those of the CHARR-LLR Design Specification, section 7.2 (channel ports
+470 ps, LLR port 376 ps and register port 518 ps outside the block at SS),
+which ``constraints/charr_llr.func.sdc`` gives. The block's own use of the
+rest is signed off.
 
 The bank's pins and their budgets are internal to the block. The budgets
 are a contract between the two levels. They are fixed before the bank is
@@ -126,24 +127,25 @@ The block has one clock, ``clk``, at 1.0625 GHz (941 ps) in ``func`` and
 100 MHz (10 ns) in ``shift``. It enters at the middle of the west edge.
 There is no other clock domain and no clock crossing. The constraints and
 the sign-off configuration assume a ``BUFx2_ASAP7_75t_R`` driving ``clk``.
-The block's registers are clocked 500 ps after the edge at the pin at SS,
-384 ps at TT and 320 ps at FF, for a sharp edge (the insertion delay of the
-block's Liberty of release 1.2, ``top-route-60``, which grows with the
-input slew), and the chip's tree must balance against it. On the mean over
-every register, flat at SS, the top's registers are clocked at 483.2 ps and
-each bank's within 10 ps of them (``make clock-arrival``); the aim of
-400 ps for the top was not met and stands open in ``signoff/pending``. Inside each
-bank a root clock gate stops the bank's tree while the bank has no work
-(CHARR-LLR Design Specification, section 3.6).
+The block's registers are clocked after the edge at the pin by the
+insertion delay of the block's Liberty of release 1.3 (``top-route-66``),
+which grows with the input slew, and the chip's tree must balance against
+it. On the mean over every register, flat at SS, the top's registers of
+release 1.3 are clocked at 478.4 ps, and the mean of each bank's registers
+lies from -14.2 to +10.3 ps of it (``make clock-arrival``). The aim of
+400 ps for the top was not met and stands open in ``signoff/pending``.
+Inside each bank a root clock gate stops the bank's tree while the bank has
+no work (CHARR-LLR Design Specification, section 3.6).
 
-``rst_n`` is asynchronous and active low, and may fall and rise at any
-time. It is synchronized in two stages inside the block, and every
-flip-flop that has a reset takes it synchronously, so the clock must run
-while ``rst_n`` is low. The reset takes effect at the second rising edge
-after ``rst_n`` falls, and the ports accept transfers again at most 8
-cycles after it rises (CHARR-LLR Interface Specification, section 7). The
-path from the pin to the first synchronizer stage is bounded to one
-functional period, measured from the pin, and has no hold check.
+``rst_n`` is asynchronous and active low, and must stay low for at least
+two cycles of ``clk``. It is synchronized in two stages inside the block,
+by a main synchronizer and one for each port group, and every flip-flop
+that has a reset takes it synchronously, so the clock must run while
+``rst_n`` is low. The reset takes effect at the second rising edge after
+``rst_n`` falls, and the ports accept transfers again at most 8 cycles
+after it rises (CHARR-LLR Interface Specification, section 7). The paths
+from the pin to the twelve first synchronizer stages are bounded to one
+functional period, measured from the pin, and have no hold check.
 
 4 Supplies and static drop
 ==========================

@@ -159,8 +159,13 @@ A slot moves FREE to OPEN by ``SLOT_OPEN``, OPEN to COMPLETE when all
 eight bank partitions report all of its words, COMPLETE to EMITTING by
 ``EMIT``, and EMITTING to FREE when its emission ends. ``SLOT_ABORT``
 moves an OPEN or COMPLETE slot to ABORTING, which becomes FREE by itself
-within 64 cycles. A beat of the slot that was accepted before the abort is
-never counted toward a later use of the slot.
+within 64 cycles of the ``SLOT_ABORT`` acknowledge. A beat of the slot that
+was accepted before the abort is never counted toward a later use of the
+slot.
+
+The time from a slot's last beat to COMPLETE depends on contention for the
+banks. A slot leaves EMITTING at most 48 cycles after the decoder has taken
+its last word.
 
 4.2 Commands and their outcomes
 -------------------------------
@@ -175,7 +180,8 @@ Code  Name           Returned when
 0     ACCEPTED       The command was carried out
 1     NOT_OPEN       ``EMIT`` or ``SLOT_ABORT`` of a FREE or ABORTING slot
 2     NOT_COMPLETE   ``EMIT`` of an OPEN slot
-3     BUSY           ``EMIT`` while any slot is EMITTING
+3     BUSY           ``EMIT`` of a COMPLETE slot while another slot is
+                     EMITTING, or of an EMITTING slot
 4     NOT_FREE       ``SLOT_OPEN`` of a slot that is not FREE
 5     IN_EMISSION    ``SLOT_ABORT`` of an EMITTING slot
 6     BAD_SLOT       Slot number 3, for any command
@@ -248,9 +254,9 @@ after it takes effect from the next emission.
 ------------------------------------
 
 During an emission the block counts the slot's 36,864 cells by region code
-into 32 bins. When the emission has ended, the bins are readable in
-``HISTOGRAM`` until the next emission ends. After reset every bin reads 0
-until the first emission has ended.
+into 32 bins. The bins are readable in ``HISTOGRAM`` from the cycle in which
+the slot leaves EMITTING until the next emission's slot leaves it. After
+reset every bin reads 0 until the first emission has ended.
 
 For the slot's page type ``p``, each enabled window ``k`` (0 to 3) of
 ``VALLEY_WINDOW[p][k]`` covers the region codes ``lo`` to ``hi``
@@ -259,7 +265,8 @@ cells, the lower code on a tie, and computes the offset ``v - ((lo + hi)
 div 2)`` as a 5-bit two's-complement number. A window with ``lo`` over
 ``hi`` is treated as disabled, and a disabled window gives offset 0. The
 results are written to ``PROPOSAL[die]`` of the slot's die before the slot
-returns to FREE.
+returns to FREE. The windows in force when the ``EMIT`` is accepted are
+used, by the same rule as the maps and tables of section 5.3.
 
 6 Register port
 ===============
@@ -280,8 +287,9 @@ acknowledged and ignored. Addresses are word addresses.
 6.2 Register map
 ----------------
 
-The registers are listed below. ``W`` registers other than commands
-return 0 on the acknowledge of a write.
+The registers are listed below. Every write other than a command returns
+0 on its acknowledge. Bits that no field lists read as 0 and are ignored on
+write, in commands too.
 
 ============== ================== ====== ===================================
 Address        Name               Access Content
@@ -290,7 +298,8 @@ Address        Name               Access Content
 0x0001         ``ERROR_COUNT``    R, W   Dropped beats, saturating at
                                          0xFFFFFFFF. Any write clears it.
 0x0002         ``EMIT_STATUS``    R      Bit 0 an emission is running,
-                                         bits 2:1 its slot
+                                         bits 2:1 its slot. Bits 2:1 are 0
+                                         while no emission runs.
 0x0010         ``SLOT_OPEN``      W      Command (6.4)
 0x0011         ``SLOT_ABORT``     W      Command, ``wdata[1:0]`` slot
 0x0012         ``EMIT``           W      Command, ``wdata[1:0]`` slot
@@ -310,6 +319,9 @@ Address        Name               Access Content
 
 ``ERROR_COUNT`` counts the beats dropped under the rules of section 3.2,
 on every channel together. It is cleared by reset and by any write to it.
+A drop reaches ``ERROR_COUNT`` within 4 cycles. A write clears the count at
+its acknowledge, so a drop in the 4 cycles before the acknowledge may or
+may not be cleared.
 
 6.4 SLOT_OPEN
 -------------
@@ -364,7 +376,9 @@ bits ``8j+4:8j``. The maps are cleared by reset.
 ------------------
 
 The fields of ``VALLEY_WINDOW[p][k]`` are listed below. The windows are
-cleared by reset.
+cleared by reset. An enabled window has ``hi - lo`` at most 30. Only the
+window with ``lo`` 0 and ``hi`` 31 could need the offset +16, which the
+5-bit field of section 6.9 cannot hold.
 
 ========== =========================== =====================================
 Bits       Field                       Values
@@ -393,11 +407,12 @@ Bits       Field                       Values
 7 Reset
 =======
 
-``rst_n`` may fall and rise at any time. Its falling edge resets the whole
-block. The reset is synchronized inside the block, so it takes effect at
-the second rising edge of ``clk`` after ``rst_n`` falls, and ends at the
-second rising edge after ``rst_n`` rises. A transfer taken before the
-reset takes effect is lost with the rest of the block's state.
+``rst_n`` must stay low for at least two cycles of ``clk``. A shorter pulse
+is not allowed. The reset takes effect at the second rising edge of ``clk``
+after ``rst_n`` falls, and ends at the second rising edge after ``rst_n``
+rises. For a fall close to an edge, the port groups may take the reset at
+edges one apart. A transfer taken before the reset takes effect is lost
+with the rest of the block's state.
 
 From the cycle in which the reset takes effect, ``chN_ready``,
 ``reg_ack`` and ``llr_valid`` are low, so no transfer is taken while the
@@ -406,8 +421,19 @@ block is out of reset, at most 8 cycles after ``rst_n`` rises. After
 reset every slot is FREE, no emission runs, ``ERROR_COUNT`` is 0, the
 region maps, valley windows and proposals are cleared, and the LLR tables
 hold whatever they held before. Firmware writes the maps and tables
-before the first emission. There is one clock domain, so no part of the
-block is reset alone.
+before the first emission.
+
+No flip-flop of the block has an asynchronous reset. ``rst_n`` is sampled
+at rising edges of ``clk`` by twelve synchronizers, a main one and one for
+the logic behind each group of ports, which see the pin through different
+wire delays. A pulse between two clock edges is not seen at all, and a
+pulse of less than about one period can be sampled low by one synchronizer
+and high by another, which resets a port group without the rest of the
+block. If the group of the LLR output alone is reset during an emission,
+for example, the output word index restarts, no word carries index 287,
+and the slot stays EMITTING until the next reset. A low time of two cycles
+is sampled low by every synchronizer at least once, and every part of the
+block then leaves reset at the same edge.
 
 8 Bank partition ports
 ======================
@@ -465,15 +491,17 @@ before. ``slot_full[s]`` is set when the count of slot ``s`` reaches 360.
 ------------------------------
 
 A clear command sets the count of its slot to 0, drops every beat of that
-slot that the partition holds but has not yet counted, and clears
-``slot_full`` for the slot within 4 cycles. A start command copies the
-region map of ``cmd_page`` and the LLR table of ``cmd_die`` into the
-emission's own registers and emits slot ``cmd_slot``. The top sends no
-start while a partition is still emitting or reading out its histogram.
+slot that the partition holds but has not yet counted, including a beat
+presented in the cycle of the clear, and clears ``slot_full`` for the slot
+within 4 cycles. A start command copies the region map of ``cmd_page`` and
+the LLR table of ``cmd_die`` into the emission's own registers and emits
+slot ``cmd_slot``. The top sends no start while a partition is still
+emitting or reading out its histogram.
 
 ``cfg_valid`` pulses are at least 4 cycles apart. A configuration write
 that reaches the partition before a start command is in force for that
-emission, and one that reaches it later is not.
+emission, and one that reaches it in the same cycle as the start or later
+is not.
 
 8.3 Emission and hold
 ---------------------
@@ -483,10 +511,14 @@ With ``emit_hold`` low, the first word of an emission is valid at
 and the 288 words follow in consecutive cycles. In word ``w`` the
 partition sends cells ``16*(w mod 4)`` to ``16*(w mod 4) + 15`` of its
 local word ``w div 4``. ``emit_hold`` is registered at the port, and while
-that register is high every emission stage of the partition keeps its
-contents, so ``llr_valid`` and ``llr_data`` hold and each word is sent
+that register is high every emission stage of the partition keeps the
+word it holds, so ``llr_valid`` and ``llr_data`` hold and each word is sent
 exactly once over the cycles in which the register is low. The top's
 gather stages take the hold with the same delay.
+
+At 8 lanes ``llr_data`` is 32 bits wide and carries 8 LLRs, and word ``w``
+takes two cycles. Cells ``16*(w mod 4)`` to ``16*(w mod 4) + 7`` come
+first, and the first half of word 0 is valid 5 cycles after the start.
 
 8.4 Histogram readout
 ---------------------

@@ -151,8 +151,9 @@ Output word ``w`` takes 16 cells from each bank. Bank ``b`` fills lanes
 4``, so each bank reads a word from its plane macros once and emits it
 over four cycles. The resulting cell order is part of the decoder
 interface and is given in the CHARR-LLR Interface Specification, section
-5.2. At 8 lanes each bank sends half a segment per cycle and the gather
-joins two cycles into one word, so the word format does not change.
+5.2. The top is built for 16 lanes only. The 8-lane setting exists in the
+bank alone, which then sends half a segment per cycle (CHARR-LLR Interface
+Specification, section 8.3).
 
 3 Operation
 ===========
@@ -233,8 +234,25 @@ becomes FREE, only when all of the following have happened:
 An ``EMIT`` is refused as BUSY until then. Every emission therefore starts
 with an empty output buffer, which the latency of section 3.3 relies on.
 With ``llr_ready`` held high the last word is taken at cycle 8 + 287 =
-295, and the histogram readout of 32 cycles and the valley finder's scan
-follow it.
+295.
+
+Unless the decoder stalls, the histogram path decides when the slot becomes
+FREE. Each bank counts the last word into its histogram at the edge at
+which the word enters the bank output register. The gather register and the
+output buffer head follow, so the decoder takes the word no sooner than two
+cycles after the bank output register first holds it. Take cycle 0 as the
+cycle in which the decoder takes it with ``llr_ready`` held high. The word
+is then in the bank output register in cycle -2, and the banks send their
+32 bins in cycles 0 to 31. The reduction adds four registers, the valley
+finder two (the end of the scan and the proposal write) and the sequencer
+three (its input register, the flag of the written proposal and the slot
+state), so the slot is FREE in cycle 31 + 4 + 2 + 3 = 40. After a stall the
+decoder takes the last word later against the histogram, so the slot is
+FREE sooner after the take, but not before cycle 4, since the take passes
+the output buffer's flag and two registers of the sequencer before it
+reaches the slot state. The 48 cycles of the CHARR-LLR Interface
+Specification, section 4.1, leave 8 cycles for a register added in the
+readout or the reduction.
 
 ``SLOT_ABORT`` moves an OPEN or COMPLETE slot to ABORTING and is refused
 as IN_EMISSION for an EMITTING slot. From the acknowledge on, beats of
@@ -248,9 +266,9 @@ after the decision, behind every beat already granted. On the clear each
 bank drops the beats of that slot still in its write buffer, sets the
 slot's count to zero and clears ``slot_full`` for it. The sequencer then
 waits eight cycles for ``slot_full`` to settle, and the slot becomes FREE
-within 64 cycles of the abort even when commands delay the clear. A beat
-accepted before an abort is thus never counted toward a later use of the
-slot.
+within 64 cycles of the acknowledge even when commands delay the clear. A
+beat accepted before an abort is thus never counted toward a later use of
+the slot.
 
 3.3 Emission pipeline and latency
 ---------------------------------
@@ -288,8 +306,6 @@ gather the word at the north edge, eight cycles in all. Against the limit
 of 10 cycles this leaves two cycles, which can absorb an extra register in
 the broadcast or the gather if placement calls for one. Every run of the
 testbench on the RTL gave an ``emit_latency`` of 8 (``rtl-bench-first``).
-At 8 lanes the gather joins two cycles and the first word is planned at
-cycle 9.
 
 Each plane macro is read once per local word, and the data are captured in
 a 5 x 64-bit plane word register in the following cycle. The lane-group
@@ -318,13 +334,20 @@ The hold is registered in the north strip and again at each bank's
 register. The gather registers in the top act on a copy of the north strip
 register delayed by one more register. All emission stages in the banks
 and in the top therefore freeze and resume at the same clock edge, and no
-word is lost or repeated. The plane word register loads only in cycles
-that are not frozen, so a macro read whose data arrive in a frozen cycle is
-lost. The bank issues it once more in the first cycle after the hold, and
-the stages behind it take one empty cycle. This includes the two table
-reads of an emission start. No read is made while frozen, so ingress
-writes go on through a long hold. With ``llr_ready`` held high the buffer holds
-at most one word and the output runs at one word per cycle.
+word is lost or repeated. With ``llr_ready`` held high the buffer holds at
+most one word and the output runs at one word per cycle.
+
+A plane macro read whose data arrive in a frozen cycle is lost, because the
+plane word register still serves the previous word. The bank issues the
+read again in the first cycle that is not frozen, and the stages behind
+take one empty cycle. The plane stage is then empty, so the data of the
+repeated read are taken into the plane word register in the next cycle
+even if that cycle is frozen. A read is therefore repeated at most once,
+and no pattern of the hold can stop an emission. No read is made while
+frozen, so ingress writes go on through a long hold, and two plane reads
+never come in consecutive cycles. The table reads of an emission start do
+not depend on the hold, since the active table registers load in the first
+and second cycles after the start whatever the hold.
 
 3.5 Histogram and valley finder
 -------------------------------
@@ -336,15 +359,17 @@ into a 13-bit bin counter. A bank sees 36,864 / 8 = 4,608 cells per slot,
 which 13 bits hold. When the last word has passed the branch, the banks
 send their 32 bins on ``hist_count`` in 32 cycles, in lockstep and without
 regard to the hold. The top adds the eight streams into 16-bit bins, which
-hold the 36,864 cells of a slot, and keeps them readable in ``HISTOGRAM``.
+hold the 36,864 cells of a slot. At the clock edge at which the slot leaves
+EMITTING, the bins are copied into the registers that ``HISTOGRAM`` reads.
 
-At the start of the readout the valley finder takes a copy of the die and
-page type of the slot. It then scans the 32 bins for each enabled window
-of that page type and writes the offsets into the die's entry of the
-64-entry proposal table. The windows, the tie rule and the offset format
-are given in the CHARR-LLR Interface Specification, section 5.4. The slot
-stays EMITTING until this write is done. The finder works only from its
-copy, so a change to the slot registers cannot redirect the write.
+When the start command is broadcast, the valley finder copies the die, the
+page type and that page type's four windows. It scans the 32 bins as they
+are summed, for each enabled window, and writes the offsets into the die's
+entry of the 64-entry proposal table. The windows, the tie rule and the
+offset format are given in the CHARR-LLR Interface Specification, section
+5.4. The slot stays EMITTING until this write is done. The finder works
+only from its copy, so a change to the slot registers cannot redirect the
+write.
 
 3.6 Reset, scan and clock gating
 --------------------------------
@@ -370,13 +395,15 @@ Bank ``b``                  ``bank_reset_n[b]``      none (bank in reset)
 =========================== ======================== =======================
 
 Each copy of the top is the second stage of a synchronizer of its own
-(``port_reset_sync``), so it enters reset in the same cycle as the main
-synchronized reset, and no first stage drives more than its second stage.
-A release register, fed by the main synchronizer, holds every copy in
-reset until the cycle in which the banks leave it. No port therefore
-accepts a transfer while the logic behind it is still in reset.
-The timing seen at the ports is given in the CHARR-LLR Interface
-Specification, section 7.
+(``port_reset_sync``), and no first stage drives more than its second
+stage. Each first stage samples ``rst_n`` through its own wire, so a copy
+enters reset within one cycle of the main synchronized reset. A release
+register, fed by the main synchronizer, holds every copy in reset until the
+cycle in which the banks leave it, so every copy leaves reset in the same
+cycle. No port therefore accepts a transfer while the logic behind it is
+still in reset. The minimum low time of ``rst_n`` makes every first stage
+see the reset. That low time and the timing seen at the ports are given in
+the CHARR-LLR Interface Specification, section 7.
 
 The design is full scan with the kit's scan flip-flops. These have no
 asynchronous reset, so every flip-flop has either a synchronous reset or
@@ -594,9 +621,12 @@ Idle standard-cell power                    at most 15% of the workload's
 =========================================== ===============================
 
 Each ready signal takes the figure of its interface. ``rst_n`` is
-asynchronous and is bounded to one period into its synchronizer. Hold is
-not checked on it, because an arrival near the clock edge only moves the
-reset by one cycle, which the synchronizer absorbs.
+asynchronous, and its paths to the twelve first synchronizer stages are
+bounded to one period. Hold is not checked on them. An arrival near a
+clock edge can move one copy's entry into reset by one cycle, which
+section 3.6 allows, but not its exit, which the release register sets for
+every copy. The minimum low time of two cycles makes every first stage
+sample the reset low, whatever its delay within that bound.
 
 7.2 Port budgets
 ----------------
