@@ -198,8 +198,9 @@ define routed_repair
 	mkdir -p $(2)/eco
 	$(call eco_settings,$(1),$(2),$(3),$(4),$(5),$(6),$(7)) \
 	ECO_ROUNDS=$(call config_value,$(1),ECO_ROUNDS) \
+	ECO_POST_REPAIR=$(call config_value,$(1),ECO_POST_REPAIR) \
 	$(PNR) tools/routed_repair.tcl > $(2)/eco/eco.log 2>&1 || { tail -30 $(2)/eco/eco.log; exit 1; }
-	grep -E 'FLW-096[0-2]|RCX-091[0-2]' $(2)/eco/eco.log
+	grep -E 'FLW-096[0-27]|RCX-091[0-2]' $(2)/eco/eco.log
 endef
 
 # ------------------------------------------------------------------------------

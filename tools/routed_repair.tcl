@@ -13,6 +13,7 @@
 # Environment: ECO_DB, ECO_OUT, ECO_SDC, ECO_SLOW_LIBS, ECO_FAST_LIBS,
 # ECO_BANK_SLOW, ECO_BANK_FAST, ECO_RC, ECO_RULES, ECO_DONT_USE,
 # ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ECO_HOLD_ARGS, ECO_ROUNDS, ECO_REPORTS,
+# ECO_POST_REPAIR,
 # MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, FILL_CELLS, HOLD_CELLS.
 
 define_corners slow fast
@@ -76,6 +77,7 @@ proc routed_report {label} {
 extract_parasitics -for_timing -ext_model_file $rules
 routed_report before
 
+
 # Every port keeps a buffer of its own, since sign-off wants one at each
 # port that switches; the repairs put one back where placement took it.
 set_opt_config -keep_port_buffers 1
@@ -95,6 +97,17 @@ repair_routed_timing -rounds $::env(ECO_ROUNDS) -more_rounds \
     -skip_antennas
 
 set_case_analysis 0 [get_ports scan_en]
+
+# The level's own changes after the repair, such as hold buffers taken out,
+# each followed by a route of the nets whose pins changed
+if {[info exists ::env(ECO_POST_REPAIR)] && $::env(ECO_POST_REPAIR) ne ""} {
+    extract_parasitics -for_timing -ext_model_file $rules
+    source $::env(ECO_POST_REPAIR)
+    if {$::eco_changed} {
+        global_route -end_incremental
+        detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+    }
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
