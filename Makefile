@@ -219,7 +219,7 @@ $(TOP_RES)/5_3_fillcell.odb: $(TOP_RES)/5_1_grt.odb
 # by round and undoes a round that makes things worse (tools/routed_repair.tcl).
 $(TOP_RES)/5_4_eco.odb: export ECO_BANK_SLOW := $(BANK_BUDGET_WORK)/llr_bank_SS.lib
 $(TOP_RES)/5_4_eco.odb: export ECO_BANK_FAST := $(BANK_BUDGET_WORK)/llr_bank_FF.lib
-$(TOP_RES)/5_4_eco.odb: $(TOP_RES)/5_3_fillcell.odb $(BANK_BUDGET_VIEWS) tools/routed_repair.tcl
+$(TOP_RES)/5_4_eco.odb: $(TOP_RES)/5_3_fillcell.odb $(BANK_BUDGET_VIEWS) tools/routed_repair.tcl flow/charr_llr/eco_hold_recovery.tcl
 	$(call routed_repair,charr_llr,$(TOP_WORK)/eco1,$(TOP_SDC),$(TOP_VT),,$<,$@)
 
 $(TOP_RES)/5_route.odb: $(TOP_RES)/5_4_eco.odb

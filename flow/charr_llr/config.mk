@@ -208,6 +208,8 @@ export ECO_SETUP_MARGIN = 35
 # 20 ps the shift paths took 1,418 hold buffers (first release run of 1.2).
 export ECO_HOLD_MARGIN  = 10
 export ECO_ROUNDS       = 3
+# Hold buffers that setup needs back, removed after the repair
+export ECO_POST_REPAIR  = flow/charr_llr/eco_hold_recovery.tcl
 
 # ------------------------------------------------------------------------------
 # GDS
