@@ -708,3 +708,4 @@ include make/release.mk
 include make/paths.mk
 include make/mutants.mk
 include make/clock_gate.mk
+include make/bench.mk

@@ -11,7 +11,8 @@ LATENCY_LIMIT := 10
 
 # Every run of the bench that emits a slot. The idle run emits none and is
 # left out.
-LATENCY_RUNS  := workload overlap stall late_ready commands reset config collide valley dies drop_rate
+LATENCY_RUNS  := workload overlap stall late_ready commands reset config collide valley dies drop_rate \
+                 hist_stall
 
 # The routed netlists are never prerequisites here, so these checks start no
 # layout run

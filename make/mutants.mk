@@ -85,7 +85,8 @@ mutant-proofs-bad:
 # bank the assumptions that the proofs make at its ports: no beat before the
 # first clear after reset, no start into busy emission stages, and no beat
 # without the ready four cycles earlier (five for a north bank)
-CONSTRAINT_RUNS := workload idle overlap stall late_ready commands reset config collide valley dies drop_rate
+CONSTRAINT_RUNS := workload idle overlap stall late_ready commands reset config collide valley dies drop_rate \
+                   hist_stall
 
 # $(call constraint_runs,folder,defines)
 define constraint_runs

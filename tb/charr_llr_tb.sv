@@ -53,9 +53,17 @@ module charr_llr_tb;
   localparam logic [7:0] OP_FIRST_LOW  = 8'h0E;
   localparam logic [7:0] OP_RATE       = 8'h0F;
   localparam logic [7:0] OP_EDGE       = 8'h10;
+  localparam logic [7:0] OP_BRACKET    = 8'h11;
 
   localparam logic [15:0] ADDR_ERROR_COUNT = 16'h0001;
   localparam logic [15:0] ADDR_EMIT        = 16'h0012;
+  localparam logic [15:0] ADDR_SLOT_STATUS = 16'h0020;
+  localparam logic [15:0] ADDR_HISTOGRAM   = 16'h2200;
+
+  localparam logic [2:0] STATE_FREE     = 3'd0;
+  localparam logic [2:0] STATE_EMITTING = 3'd3;
+
+  localparam logic [3:0] READY_WORDS = 4'd5;
 
   // ---------------------------------------------------------------------------
   // Ports of the design
@@ -239,6 +247,14 @@ module charr_llr_tb;
   int           stall_phase [4];
   logic         checks_on;
   logic         started;
+  int           emission_first_word;
+
+  // histogram reads around the end of an emission
+  logic [2:0]   bracket_before;
+  logic [31:0]  bracket_bin;
+  logic         bracket_free;
+  int           bracket_emitting;
+  int           bracket_after;
 
   // llr_ready program
   logic         ready_armed;
@@ -543,6 +559,10 @@ module charr_llr_tb;
     end
     emissions_accepted++;
     words_expected  = words_taken + WORDS;
+    emission_first_word = words_expected - WORDS;
+    bracket_free     = 1'b0;
+    bracket_emitting = 0;
+    bracket_after    = 0;
     latency_pending = 1'b1;
     latency_ack     = cycle;
     bank_pending    = 8'hFF;
@@ -573,7 +593,13 @@ module charr_llr_tb;
     ready_forever = (entry[27:0] == 28'd0);
   endtask
 
+  // Mode 5 keeps llr_ready high until its count of the running emission's
+  // words has been taken, whatever the cycles, and then moves on
   task automatic ready_step();
+    if (ready_mode == READY_WORDS && words_taken - emission_first_word >= ready_left) begin
+      ready_pointer++;
+      ready_load();
+    end
     case (ready_mode)
       4'd0: llr_ready = 1'b0;
       4'd1: llr_ready = 1'b1;
@@ -583,7 +609,7 @@ module charr_llr_tb;
       default: llr_ready = 1'b1;
     endcase
     lfsr = {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
-    if (!ready_forever) begin
+    if (!ready_forever && ready_mode != READY_WORDS) begin
       ready_left--;
       if (ready_left == 0) begin
         ready_pointer++;
@@ -801,7 +827,7 @@ module charr_llr_tb;
       logic waiting;
       op_advanced = 1'b0;
       op_step();
-      waiting = op_code inside {OP_WRITE, OP_READ, OP_DRAIN, OP_WAIT, OP_WAIT_WORDS, OP_RESET};
+      waiting = op_code inside {OP_WRITE, OP_READ, OP_DRAIN, OP_WAIT, OP_WAIT_WORDS, OP_RESET, OP_BRACKET};
       if (!op_advanced || waiting) begin
         break;
       end
@@ -1014,6 +1040,42 @@ module charr_llr_tb;
         end
       end
 
+      // One HISTOGRAM bin read between two SLOT_STATUS reads of the emitting
+      // slot. Between two EMITTING reads the bin must hold the previous
+      // emission's count, and once FREE has been read, the new one.
+      OP_BRACKET: begin
+        case (op_phase)
+          0, 2, 4: begin
+            if (reg_free()) begin
+              reg_issue(1'b0, op_phase == 2 ? ADDR_HISTOGRAM + 16'(op_a[12:8]) : ADDR_SLOT_STATUS + 16'(op_a[1:0]),
+                        32'd0);
+              op_phase++;
+            end
+          end
+          1: begin
+            if (reg_done) begin
+              reg_done       = 1'b0;
+              bracket_before = reg_result[2:0];
+              op_phase       = 2;
+            end
+          end
+          3: begin
+            if (reg_done) begin
+              reg_done    = 1'b0;
+              bracket_bin = reg_result;
+              op_phase    = 4;
+            end
+          end
+          default: begin
+            if (reg_done) begin
+              reg_done = 1'b0;
+              bracket_judge(reg_result[2:0]);
+              op_done();
+            end
+          end
+        endcase
+      end
+
       OP_ACCEPTS: begin
         if (late_accepts != int'(op_a)) begin
           fail($sformatf("%0d beats taken after the reset, want %0d", late_accepts, op_a));
@@ -1026,6 +1088,37 @@ module charr_llr_tb;
         finish_run();
       end
     endcase
+  endtask
+
+  task automatic bracket_judge(input logic [2:0] after);
+    int bin;
+    bin = int'(op_a[12:8]);
+    if (!(bracket_before inside {STATE_FREE, STATE_EMITTING}) || !(after inside {STATE_FREE, STATE_EMITTING})
+        || (bracket_free && bracket_before != STATE_FREE) || (bracket_before == STATE_FREE && after != STATE_FREE)) begin
+      fail($sformatf("op %0d: slot %0d read state %0d, then %0d, around HISTOGRAM[%0d], after FREE %0d",
+                     op_index, op_a[1:0], bracket_before, after, bin, bracket_free));
+    end
+    if (bracket_before == STATE_FREE || bracket_free) begin
+      bracket_after++;
+      if (bracket_bin[15:0] != op_c[15:0]) begin
+        fail($sformatf("op %0d: HISTOGRAM[%0d] %0d read after slot %0d read FREE, want the new count %0d",
+                       op_index, bin, bracket_bin[15:0], op_a[1:0], op_c[15:0]));
+      end
+    end else if (after == STATE_EMITTING) begin
+      bracket_emitting++;
+      if (bracket_bin[15:0] != op_b[15:0]) begin
+        fail($sformatf("op %0d: HISTOGRAM[%0d] %0d read while slot %0d was EMITTING, want the previous count %0d (new count %0d)",
+                       op_index, bin, bracket_bin[15:0], op_a[1:0], op_b[15:0], op_c[15:0]));
+      end
+    end else if (bracket_bin[15:0] != op_b[15:0] && bracket_bin[15:0] != op_c[15:0]) begin
+      fail($sformatf("op %0d: HISTOGRAM[%0d] %0d read as slot %0d turned FREE, want %0d or %0d",
+                     op_index, bin, bracket_bin[15:0], op_a[1:0], op_b[15:0], op_c[15:0]));
+    end
+    if ((bracket_before == STATE_FREE || after == STATE_FREE) && !bracket_free) begin
+      bracket_free = 1'b1;
+      $display("[%0d] slot %0d read FREE: %0d HISTOGRAM reads between EMITTING reads before it", cycle, op_a[1:0],
+               bracket_emitting);
+    end
   endtask
 
   // An EMIT refused as BUSY is repeated until accepted
@@ -1188,6 +1281,12 @@ module charr_llr_tb;
     first_low_ready     = 1'b0;
     checks_on           = 1'b0;
     started             = 1'b0;
+    emission_first_word = 0;
+    bracket_before      = 3'd0;
+    bracket_bin         = 32'd0;
+    bracket_free        = 1'b0;
+    bracket_emitting    = 0;
+    bracket_after       = 0;
     ready_armed         = 1'b0;
     ready_armed_index   = 0;
     ready_mode          = 4'd1;

@@ -39,9 +39,11 @@ OP_ACCEPTS = 0x0D
 OP_FIRST_LOW = 0x0E
 OP_RATE = 0x0F
 OP_EDGE = 0x10
+OP_BRACKET = 0x11
 
-# llr_ready program modes
-LOW, HIGH, RANDOM, FOLLOW, MOSTLY, JUMP = 0, 1, 2, 3, 4, 15
+# llr_ready program modes; WORDS holds llr_ready high until its count of the
+# running emission's words has been taken
+LOW, HIGH, RANDOM, FOLLOW, MOSTLY, WORDS, JUMP = 0, 1, 2, 3, 4, 5, 15
 
 # An aborted slot is FREE within 64 cycles, seen through one more register read
 ABORT_POLL = 66
@@ -269,6 +271,10 @@ class Case:
         self.model.end_emission()
         self.poll(m.REG_EMIT_STATUS, 400)
 
+    def bracket(self, slot, bin_index, previous, new):
+        """HISTOGRAM bin read between two SLOT_STATUS reads of the emitting slot."""
+        self.op(OP_BRACKET, (slot & 3) | (bin_index << 8), previous, new)
+
     def results(self, die):
         for bin_index in range(m.BINS):
             self.read(m.REG_HISTOGRAM + bin_index)
@@ -359,6 +365,7 @@ class Case:
         for mode, count in program:
             if mode == JUMP:
                 count += index
+            assert mode != WORDS or count > 0
             self.ready_entries.append((mode, count))
         self.op(OP_READY, index | (int(on_emit) << 16))
 
@@ -1281,6 +1288,76 @@ def case_dies(case):
     case.end()
 
 
+# Words that the decoder takes before it stops, for each emission in turn.
+# The last emission runs with llr_ready high throughout.
+HIST_STOPS = [284, 282, 283, 285, 286, 287, None]
+
+
+def case_hist_stall(case):
+    """HISTOGRAM while the emitting slot's last words wait for the decoder, and as the slot turns FREE."""
+    dies = [9, 44, 27]
+    case.region_map(0, list(range(m.BINS)))
+    case.table(dies[0], case.random_table())
+    case.open(0, 0, dies[0], 50)
+    case.fill(0, 0, STEADY)
+    case.poll_status(0)
+
+    plan = [(number % 3, number % 3, dies[number % 3], 50 + number, number, stop)
+            for number, stop in enumerate(HIST_STOPS)]
+    for number, (slot, page, die, codeword, image, stop) in enumerate(plan):
+        case.poll_status(slot)
+        if stop is None:
+            case.ready([(HIGH, 0)])
+        else:
+            case.ready([(WORDS, stop), (LOW, 0)], on_emit=True)
+        case.emit(slot)
+        previous = list(case.model.histogram)
+        new = list(case.model.emitting.histogram)
+        assert sum(a != b for a, b in zip(previous, new)) >= 30, (number, previous, new)
+
+        # The rest of the configuration is in force from the next emission
+        if number == 0:
+            # Permuted maps leave no bin empty, so consecutive emissions differ in every bin
+            for page_type in (1, 2):
+                case.region_map(page_type, [int(v) for v in case.rng.permutation(m.BINS)])
+            for other in dies[1:]:
+                case.table(other, case.random_table())
+            for page_type in range(m.PAGES):
+                for k in range(m.WINDOWS):
+                    lo = int(case.rng.integers(0, 26))
+                    case.window(page_type, k, lo, lo + int(case.rng.integers(2, 6)), 1)
+
+        # The other slots fill during the first emission, and each later one
+        # refills a slot that has turned FREE
+        if number == 0:
+            for later in plan[1:3]:
+                case.open(*later[:4])
+                case.fill(later[0], later[4], RANDOM_ORDER)
+        elif 3 <= number + 1 < len(plan):
+            later = plan[number + 1]
+            case.open(*later[:4])
+            case.fill(later[0], later[4], ROTATION if number % 2 else STEADY)
+
+        # Every bin read while the last words wait must be the previous emission's
+        if stop is not None:
+            case.wait_words(m.WORDS - stop)
+            case.wait(60)
+            case.status(slot)
+            for bin_index in range(m.BINS):
+                case.read(m.REG_HISTOGRAM + bin_index)
+            case.status(slot)
+            case.ready([(HIGH, 0)])
+
+        # Bins read around the turn to FREE, each between two status reads
+        for bin_index in range(m.BINS):
+            case.bracket(slot, bin_index, previous[bin_index], new[bin_index])
+        case.end_emission()
+        case.poll_status(slot, 400)
+        case.results(die)
+    case.read(m.REG_ERROR_COUNT)
+    case.end()
+
+
 CASES = [
     ("workload", case_workload),
     ("idle", case_idle),
@@ -1294,6 +1371,7 @@ CASES = [
     ("valley", case_valley),
     ("dies", case_dies),
     ("drop_rate", case_drop_rate),
+    ("hist_stall", case_hist_stall),
 ]
 
 
