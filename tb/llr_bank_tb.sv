@@ -125,6 +125,7 @@ module llr_bank_tb;
   int                 word_index;
   int                 first_word_cycle;
   int                 last_word_cycle;
+  int                 low_cycles;
   int                 hist_index;
   logic               hist_broken;
   int                 word_prints;
@@ -254,6 +255,9 @@ module llr_bank_tb;
       end
 
       // Sent words
+      if (emission_on && word_index < WORDS && !hold_now) begin
+        low_cycles++;
+      end
       if (llr_valid === 1'b1 && !hold_now) begin
         if (!emission_on || word_index >= WORDS) begin
           fail_counted(spurious_prints, $sformatf("word sent with none expected (llr_data %h)", llr_data));
@@ -451,7 +455,12 @@ module llr_bank_tb;
     spurious_prints  = 0;
     hold_low_run     = kind == HOLD_NONE;
     hold_lfsr        = HOLD_SEED;
-    limit            = (kind == HOLD_CYCLE ? period : 6) * WORDS + 200;
+    low_cycles       = 0;
+
+    // A hold costs the bank more than its own cycles, since a plane read
+    // lost to it is made again, so the limit is four times the cycles that
+    // would send one word in each cycle with the register low
+    limit = 4 * WORDS * (kind == HOLD_CYCLE ? period : kind == HOLD_RANDOM ? 2 : 1) + 200;
 
     // The start in cycle 0 of the pattern
     command(1'b0, slot, page, die);
@@ -481,8 +490,8 @@ module llr_bank_tb;
     emission_on = 1'b0;
     emissions_run++;
     if (errors == errors_before) begin
-      $display("PASS  %s: %0d words in %0d cycles, first word %0d cycles after the start, 32 bins",
-               text, WORDS, last_word_cycle - start_cycle + 1, first_word_cycle - start_cycle);
+      $display("PASS  %s: %0d words in %0d cycles (%0d with the hold register low), first word %0d cycles after the start, 32 bins",
+               text, WORDS, last_word_cycle - start_cycle + 1, low_cycles, first_word_cycle - start_cycle);
     end else begin
       emissions_failed++;
       $display("FAIL  %s: %0d errors", text, errors - errors_before);
