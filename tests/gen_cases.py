@@ -1288,9 +1288,12 @@ def case_dies(case):
     case.end()
 
 
-# Words that the decoder takes before it stops, for each emission in turn.
-# The last emission runs with llr_ready high throughout.
-HIST_STOPS = [284, 282, 283, 285, 286, 287, None]
+# Words that the decoder takes before it stops, for each emission in turn,
+# and the cycles from the EMIT to the first bracketed read. The last three
+# emissions run with llr_ready high throughout. A bracketed read takes 18
+# cycles, so their delays move the bin reads across the end of the emission
+# in steps of 6 cycles.
+HIST_PLAN = [(284, 0), (282, 0), (283, 0), (285, 0), (286, 0), (287, 0), (None, 0), (None, 6), (None, 12)]
 
 
 def case_hist_stall(case):
@@ -1302,9 +1305,22 @@ def case_hist_stall(case):
     case.fill(0, 0, STEADY)
     case.poll_status(0)
 
-    plan = [(number % 3, number % 3, dies[number % 3], 50 + number, number, stop)
-            for number, stop in enumerate(HIST_STOPS)]
-    for number, (slot, page, die, codeword, image, stop) in enumerate(plan):
+    plan = [(number % 3, number % 3, dies[number % 3], 50 + number, number, stop, delay)
+            for number, (stop, delay) in enumerate(HIST_PLAN)]
+
+    # The other slots fill during the first emission, and each later one
+    # refills a slot that has turned FREE
+    def refill(number):
+        if number == 0:
+            for later in plan[1:3]:
+                case.open(*later[:4])
+                case.fill(later[0], later[4], RANDOM_ORDER)
+        elif 3 <= number + 1 < len(plan):
+            later = plan[number + 1]
+            case.open(*later[:4])
+            case.fill(later[0], later[4], ROTATION if number % 2 else STEADY)
+
+    for number, (slot, page, die, codeword, image, stop, delay) in enumerate(plan):
         case.poll_status(slot)
         if stop is None:
             case.ready([(HIGH, 0)])
@@ -1327,19 +1343,9 @@ def case_hist_stall(case):
                     lo = int(case.rng.integers(0, 26))
                     case.window(page_type, k, lo, lo + int(case.rng.integers(2, 6)), 1)
 
-        # The other slots fill during the first emission, and each later one
-        # refills a slot that has turned FREE
-        if number == 0:
-            for later in plan[1:3]:
-                case.open(*later[:4])
-                case.fill(later[0], later[4], RANDOM_ORDER)
-        elif 3 <= number + 1 < len(plan):
-            later = plan[number + 1]
-            case.open(*later[:4])
-            case.fill(later[0], later[4], ROTATION if number % 2 else STEADY)
-
         # Every bin read while the last words wait must be the previous emission's
         if stop is not None:
+            refill(number)
             case.wait_words(m.WORDS - stop)
             case.wait(60)
             case.status(slot)
@@ -1348,12 +1354,16 @@ def case_hist_stall(case):
             case.status(slot)
             case.ready([(HIGH, 0)])
 
-        # Bins read around the turn to FREE, each between two status reads
+        # Bins read around the turn to FREE, each between two status reads.
+        # With llr_ready high nothing else uses the register port before them.
+        case.wait(delay)
         for bin_index in range(m.BINS):
             case.bracket(slot, bin_index, previous[bin_index], new[bin_index])
         case.end_emission()
         case.poll_status(slot, 400)
         case.results(die)
+        if stop is None:
+            refill(number)
     case.read(m.REG_ERROR_COUNT)
     case.end()
 
