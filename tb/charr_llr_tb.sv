@@ -254,7 +254,6 @@ module charr_llr_tb;
   logic [31:0]  bracket_bin;
   logic         bracket_free;
   int           bracket_emitting;
-  int           bracket_after;
 
   // llr_ready program
   logic         ready_armed;
@@ -560,9 +559,8 @@ module charr_llr_tb;
     emissions_accepted++;
     words_expected  = words_taken + WORDS;
     emission_first_word = words_expected - WORDS;
-    bracket_free     = 1'b0;
-    bracket_emitting = 0;
-    bracket_after    = 0;
+    bracket_free        = 1'b0;
+    bracket_emitting    = 0;
     latency_pending = 1'b1;
     latency_ack     = cycle;
     bank_pending    = 8'hFF;
@@ -1099,7 +1097,6 @@ module charr_llr_tb;
                      op_index, op_a[1:0], bracket_before, after, bin, bracket_free));
     end
     if (bracket_before == STATE_FREE || bracket_free) begin
-      bracket_after++;
       if (bracket_bin[15:0] != op_c[15:0]) begin
         fail($sformatf("op %0d: HISTOGRAM[%0d] %0d read after slot %0d read FREE, want the new count %0d",
                        op_index, bin, bracket_bin[15:0], op_a[1:0], op_c[15:0]));
@@ -1286,7 +1283,6 @@ module charr_llr_tb;
     bracket_bin         = 32'd0;
     bracket_free        = 1'b0;
     bracket_emitting    = 0;
-    bracket_after       = 0;
     ready_armed         = 1'b0;
     ready_armed_index   = 0;
     ready_mode          = 4'd1;
