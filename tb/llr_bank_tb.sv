@@ -21,12 +21,14 @@ module llr_bank_tb;
   localparam int LOCAL_WORDS = 72;
   localparam int SEGMENTS    = 64 / LANES;
   localparam int WORDS       = LOCAL_WORDS * SEGMENTS;
+  localparam int BEATS       = LOCAL_WORDS * PLANES;
   localparam int BINS        = 32;
   localparam int PAGES       = 3;
   localparam int DIES        = 64;
 
   localparam int FIRST_WORD  = 5;
   localparam int FULL_LIMIT  = 64;
+  localparam int FEED_LIMIT  = 8 * BEATS;
   localparam int SETTLE      = 16;
   localparam int PRINT_LIMIT = 8;
   localparam int CYCLE_LIMIT = 400000;
@@ -136,6 +138,13 @@ module llr_bank_tb;
   logic [4*LANES-1:0] data_last;
   int                 emissions_run;
   int                 emissions_failed;
+
+  // ingress of another slot during an emission
+  logic               feed_on;
+  int                 feed_slot;
+  int                 feed_index;
+  int                 feed_during;
+  int                 feed_prints;
 
   // ---------------------------------------------------------------------------
   // Clock
@@ -304,10 +313,45 @@ module llr_bank_tb;
     data_last     = llr_data;
   endtask
 
+  // Beats of the slot being refilled, word by word as in the first fill, one
+  // in each cycle in which in_ready is seen high. Until the last beat the
+  // other slots stay full and this one stays clear.
+  task automatic feed();
+    logic [2:0] others;
+    int         word;
+    int         plane;
+    if (!feed_on) begin
+      return;
+    end
+    in_valid = 1'b0;
+    if (feed_index >= BEATS) begin
+      return;
+    end
+    others = 3'b111 & ~(3'b001 << feed_slot);
+    if (slot_full !== others) begin
+      fail_counted(feed_prints, $sformatf("slot_full %b with %0d of %0d beats of slot %0d presented, want %b",
+                                          slot_full, feed_index, BEATS, feed_slot, others));
+    end
+    if (in_ready === 1'b1) begin
+      word     = feed_index / PLANES;
+      plane    = feed_index % PLANES;
+      in_valid = 1'b1;
+      in_data  = plane_mem[feed_slot][plane][word];
+      in_slot  = 2'(feed_slot);
+      in_plane = 3'(plane);
+      in_word  = 7'(word);
+      if (emission_on && word_index < WORDS) begin
+        feed_during++;
+      end
+      feed_index++;
+    end
+  endtask
+
   task automatic tick();
     @(negedge clk);
     cycle++;
     monitor();
+    feed();
     if (cycle > CYCLE_LIMIT) begin
       fail($sformatf("watchdog: %0d cycles", CYCLE_LIMIT));
       finish_run();
@@ -434,17 +478,71 @@ module llr_bank_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Refill of a slot during an emission
+  // ---------------------------------------------------------------------------
+
+  // The slot is cleared before the start and gets new contents, whose beats
+  // then follow from the next cycle on
+  task automatic refill_start(input int slot);
+    command(1'b1, slot, 0, 0);
+    tick();
+    cmd_valid = 1'b0;
+    repeat (4) tick();
+    if (slot_full !== (3'b111 & ~(3'b001 << slot))) begin
+      fail($sformatf("slot_full %b 4 cycles after the clear of slot %0d", slot_full, slot));
+    end
+    for (int plane = 0; plane < PLANES; plane++) begin
+      for (int word = 0; word < LOCAL_WORDS; word++) begin
+        plane_mem[slot][plane][word] = random64();
+      end
+    end
+    feed_slot   = slot;
+    feed_index  = 0;
+    feed_during = 0;
+    feed_prints = 0;
+    feed_on     = 1'b1;
+  endtask
+
+  // Every beat must be presented, and the slot full within FULL_LIMIT
+  // cycles of its last beat
+  task automatic refill_end();
+    int waited;
+    waited = 0;
+    while (feed_index < BEATS && waited < FEED_LIMIT) begin
+      tick();
+      waited++;
+    end
+    waited = 0;
+    while (feed_index == BEATS && slot_full !== 3'b111 && waited < FULL_LIMIT) begin
+      tick();
+      waited++;
+    end
+    if (feed_index < BEATS) begin
+      fail($sformatf("%0d of %0d beats of slot %0d presented, in_ready %b", feed_index, BEATS, feed_slot, in_ready));
+    end else if (slot_full !== 3'b111) begin
+      fail($sformatf("slot_full %b %0d cycles after the last beat of slot %0d", slot_full, FULL_LIMIT, feed_slot));
+    end
+    feed_on  = 1'b0;
+    in_valid = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // One emission under one hold pattern
   // ---------------------------------------------------------------------------
 
+  // With refill set to a slot, that slot is written while this one is sent
   task automatic emission(input string name, input hold_kind_t kind, input int period, input int phase,
-                          input int slot, input int page, input int die);
+                          input int slot, input int page, input int die, input int refill);
     int    limit;
     int    errors_before;
     string text;
+    string refill_text;
 
+    errors_before = errors;
+    if (refill >= 0) begin
+      refill_start(refill);
+    end
     expect_emission(slot, page, die);
-    errors_before    = errors;
     word_index       = 0;
     hist_index       = 0;
     hist_broken      = 1'b0;
@@ -481,6 +579,7 @@ module llr_bank_tb;
                hist_index, BINS, limit);
       emissions_run++;
       emissions_failed++;
+      feed_on = 1'b0;
       bring_up();
       return;
     end
@@ -488,10 +587,17 @@ module llr_bank_tb;
     emit_hold = 1'b0;
     repeat (SETTLE) tick();
     emission_on = 1'b0;
+    refill_text = "";
+    if (refill >= 0) begin
+      refill_text = $sformatf(", slot %0d refilled with %0d of %0d beats while words were due", refill, feed_during,
+                              BEATS);
+      refill_end();
+    end
     emissions_run++;
     if (errors == errors_before) begin
-      $display("PASS  %s: %0d words in %0d cycles (%0d with the hold register low), first word %0d cycles after the start, 32 bins",
-               text, WORDS, last_word_cycle - start_cycle + 1, low_cycles, first_word_cycle - start_cycle);
+      $display("PASS  %s: %0d words in %0d cycles (%0d with the hold register low), first word %0d cycles after the start, 32 bins%s",
+               text, WORDS, last_word_cycle - start_cycle + 1, low_cycles, first_word_cycle - start_cycle,
+               refill_text);
     end else begin
       emissions_failed++;
       $display("FAIL  %s: %0d errors", text, errors - errors_before);
@@ -527,6 +633,11 @@ module llr_bank_tb;
     hold_lfsr        = HOLD_SEED;
     emissions_run    = 0;
     emissions_failed = 0;
+    feed_on          = 1'b0;
+    feed_slot        = 0;
+    feed_index       = 0;
+    feed_during      = 0;
+    feed_prints      = 0;
     checking         = 1'b0;
     emission_on      = 1'b0;
     hold_low_run     = 1'b0;
@@ -580,30 +691,32 @@ module llr_bank_tb;
 
     bring_up();
 
-    // Every phase of each repeating pattern, slots, page types and dies in turn
+    // Every phase of each repeating pattern, slots, page types and dies in
+    // turn. Each emission but the last refills the slot that the next one
+    // sends, so the beats written under a hold are checked as words.
     number = 0;
-    emission("hold low", HOLD_NONE, 1, 0, number % SLOTS, number % PAGES, die_list[number % 4]);
+    emission("hold low", HOLD_NONE, 1, 0, number % SLOTS, number % PAGES, die_list[number % 4], (number + 1) % SLOTS);
     number++;
     for (int phase = 0; phase < 2; phase++) begin
       emission($sformatf("hold in every other cycle, phase %0d", phase), HOLD_CYCLE, 2, phase,
-               number % SLOTS, (number + number / SLOTS) % PAGES, die_list[number % 4]);
+               number % SLOTS, (number + number / SLOTS) % PAGES, die_list[number % 4], (number + 1) % SLOTS);
       number++;
     end
     for (int phase = 0; phase < 3; phase++) begin
       emission($sformatf("hold in two cycles of three, phase %0d", phase), HOLD_CYCLE, 3, phase,
-               number % SLOTS, (number + number / SLOTS) % PAGES, die_list[number % 4]);
+               number % SLOTS, (number + number / SLOTS) % PAGES, die_list[number % 4], (number + 1) % SLOTS);
       number++;
     end
     for (int phase = 0; phase < 5; phase++) begin
       emission($sformatf("hold in four cycles of five, phase %0d", phase), HOLD_CYCLE, 5, phase,
-               number % SLOTS, (number + number / SLOTS) % PAGES, die_list[number % 4]);
+               number % SLOTS, (number + number / SLOTS) % PAGES, die_list[number % 4], (number + 1) % SLOTS);
       number++;
     end
     emission($sformatf("random hold, seed %h", HOLD_SEED), HOLD_RANDOM, 1, 0,
-             number % SLOTS, (number + number / SLOTS) % PAGES, die_list[number % 4]);
+             number % SLOTS, (number + number / SLOTS) % PAGES, die_list[number % 4], (number + 1) % SLOTS);
     number++;
     emission("hold low again", HOLD_NONE, 1, 0, number % SLOTS, (number + number / SLOTS) % PAGES,
-             die_list[number % 4]);
+             die_list[number % 4], -1);
     finish_run();
   end
 
