@@ -2,7 +2,7 @@
 # bench.mk - runs of the testbenches outside sign-off's list
 # ==============================================================================
 
-.PHONY: bank-hold hist-stall
+.PHONY: bank-hold bank-hold-bad hist-stall
 
 BENCH_WORK := $(BUILD)/bench
 
@@ -23,6 +23,30 @@ bank-hold:
 	    echo "FAIL  bank hold at $$lanes lanes: exit $$code, see $$log"; status=1; \
 	  fi; \
 	done; exit $$status ) | tee $(BENCH_WORK)/bank_hold/summary.txt; exit $${PIPESTATUS[0]}
+
+# A repeated read whose cycle is frozen must be marked as taken, or the
+# plane word register loads the macro outputs again when the hold ends. The
+# bench writes beats in the frozen cycles between, which change those
+# outputs, so with the mark stuck at 0 the words must differ at 16 lanes
+# under the hold in every other cycle. Under longer holds the same edit
+# marks the read as lost again and stops the emission, which the bench saw
+# without the beats, so only the wrong words count here.
+BANK_HOLD_BAD_RTL := $(BENCH_WORK)/bank_hold_bad_rtl
+BANK_HOLD_BAD_LOG := $(BENCH_WORK)/bank_hold_bad.log
+
+bank-hold-bad:
+	rm -rf $(BANK_HOLD_BAD_RTL) && mkdir -p $(BANK_HOLD_BAD_RTL)
+	cp $(BANK_RTL) $(BANK_HOLD_BAD_RTL)/
+	sed -i "s/if (hold & reread_q) begin/if (1'b0) begin/" $(BANK_HOLD_BAD_RTL)/bank_emit_control.v
+	test $$(diff rtl/bank_emit_control.v $(BANK_HOLD_BAD_RTL)/bank_emit_control.v | grep -c '^>') -eq 1 \
+	  || { echo "the set condition of read_taken was not found"; exit 1; }
+	$(call simulate,$(BANK_HOLD_BAD_LOG),llr_bank_tb,BANK_LANES=16,tb/llr_bank_tb.sv $(addprefix $(BANK_HOLD_BAD_RTL)/,$(notdir $(BANK_RTL))) $(SRAM_MODELS),$(GATE_MODELS),); \
+	  status=$$?; grep -E '^(PASS|FAIL)  ' $(BANK_HOLD_BAD_LOG); grep -m 4 'cycle [0-9]*: ' $(BANK_HOLD_BAD_LOG); \
+	  test $$status -ne 0 && grep -q '^BENCH FAIL' $(BANK_HOLD_BAD_LOG) \
+	    && grep -q '^FAIL  lanes 16, hold in every other cycle' $(BANK_HOLD_BAD_LOG) \
+	    && grep -q 'word [0-9]*: llr_data' $(BANK_HOLD_BAD_LOG) \
+	    || { echo "the bench sent no wrong word from the repeated read loaded twice"; exit 1; }; \
+	  echo "the bench failed on the repeated read loaded twice, as it must"
 
 # The top's bench reads HISTOGRAM while the last words of a slot wait for
 # the decoder. Sign-off takes at most twelve runs of a bench, which the
