@@ -49,8 +49,9 @@ bank-hold-bad:
 	  echo "the bench failed on the repeated read loaded twice, as it must"
 
 # The top's bench reads HISTOGRAM while the last words of a slot wait for
-# the decoder. Sign-off takes at most twelve runs of a bench, which the
-# design's list already holds, so this run is made here.
+# the decoder. Sign-off's bench check takes at most twelve runs, which the
+# design's list already holds, so this run is made here. Its coverage and
+# mutant draws take the run as another bench.
 hist-stall:
 	$(call simulate,$(BENCH_WORK)/hist_stall.log,charr_llr_tb,,$(BENCH_SOURCES),$(GATE_MODELS),+test=hist_stall); \
 	  status=$$?; grep -m 8 '^ERROR' $(BENCH_WORK)/hist_stall.log; \

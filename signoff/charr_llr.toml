@@ -36,6 +36,12 @@ lef  = "build/llr_bank/views/llr_bank.lef"
 gds  = "build/llr_bank/final.gds"
 lib  = { slow = "build/llr_bank/views/llr_bank_SS.lib", typical = "build/llr_bank/views/llr_bank_TT.lib", fast = "build/llr_bank/views/llr_bank_FF.lib" }
 
+# The histogram run, which the design's list of twelve runs leaves out
+[[extra_bench]]
+top      = "charr_llr_tb"
+files    = ["tb/charr_llr_tb.sv"]
+plusargs = ["+test=hist_stall"]
+
 # Scan chains are stitched in the layout flow
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -28,6 +28,12 @@ model = ["sim/fakeram_256x64.v"]
 name  = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.v"]
 
+# The bank's own bench, for holds that the top's credit never makes and
+# beats written while the emission is frozen
+[[extra_bench]]
+top   = "llr_bank_tb"
+files = ["tb/llr_bank_tb.sv"]
+
 # Scan chains are stitched in the layout flow
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -69,9 +69,15 @@ module llr_bank_tb;
   logic [1:0]         scan_in;
   wire  [1:0]         scan_out;
 
+  // A netlist of the bank keeps no parameter, so one is passed only for a
+  // lane count other than the default
+`ifdef BANK_LANES
   llr_bank #(
     .LANES (LANES)
   ) dut (
+`else
+  llr_bank dut (
+`endif
     .clk        (clk),
     .rst_n      (rst_n),
     .in_valid   (in_valid),
