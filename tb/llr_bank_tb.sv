@@ -470,6 +470,11 @@ module llr_bank_tb;
     repeat (6) tick();
     checking = 1'b1;
 
+    // The buffer is empty, so in_ready must be high before any clear
+    if (in_ready !== 1'b1) begin
+      fail($sformatf("in_ready %b after the reset with no beat presented", in_ready));
+    end
+
     for (int slot = 0; slot < SLOTS; slot++) begin
       command(1'b1, slot, 0, 0);
       tick();
