@@ -707,7 +707,20 @@ Run              Contents
                  slot turns FREE, and all 64 proposals read at the end.
 ``drop_rate``    Kept and dropped beats back to back on every channel, at
                  one beat per cycle and without contention.
+``hist_stall``   The decoder stopping after 282 to 287 words of a slot,
+                 with ``SLOT_STATUS`` and every ``HISTOGRAM`` bin read
+                 while the last words wait and again as the slot turns
+                 FREE.
 ================ ==========================================================
+
+Sign-off takes at most twelve runs of the testbench, so ``hist_stall``
+runs as an extra bench of sign-off's coverage and mutant draws and as
+``make hist-stall``. The bank has a testbench of its own, which drives the
+partition's ports directly at 16 and at 8 lanes (``make bank-hold``). It
+checks every word and histogram bin of emissions with ``emit_hold`` low,
+high in every other cycle, in two cycles of three and in four of five, at
+every phase, and random, while another slot is cleared and written anew.
+It is an extra bench of the bank's coverage and mutant draws at 16 lanes.
 
 Sign-off runs the testbench on the RTL and the netlists, with coverage
 and mutants, and runs ``llr_bank`` before the top. The project's own
