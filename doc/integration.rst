@@ -77,8 +77,8 @@ rest is signed off.
 
 The bank's pins and their budgets are internal to the block. The budgets
 are a contract between the two levels. They are fixed before the bank is
-hardened and are not derived again from a top built on it. Those of
-release 1.3 are, for each bus, the higher maximum and the lower minimum of
+hardened and are not derived again from a top built on it. Those in force from
+release 1.3 on, for each bus, the higher maximum and the lower minimum of
 release 1.2's budgets and of the drafts of release 1.2's final top
 (``top-route-60`` on ``bank-route-31``), but for ``in_data``, which keeps
 release 1.2's 680 ps and -15 ps. ``make budget-contract`` writes them into
@@ -128,11 +128,13 @@ The block has one clock, ``clk``, at 1.0625 GHz (941 ps) in ``func`` and
 There is no other clock domain and no clock crossing. The constraints and
 the sign-off configuration assume a ``BUFx2_ASAP7_75t_R`` driving ``clk``.
 The block's registers are clocked after the edge at the pin by the
-insertion delay of the block's Liberty of release 1.3 (``top-route-66``),
-which grows with the input slew, and the chip's tree must balance against
-it. On the mean over every register, flat at SS, the top's registers of
-release 1.3 are clocked at 478.4 ps, and the mean of each bank's registers
-lies from -14.2 to +10.3 ps of it (``make clock-arrival``). The aim of
+insertion delay of the block's Liberty, which grows with the input slew,
+and the chip's tree must balance against it. In the views of release 1.4
+(``top-route-71``), at an input slew of 20 ps, a rising edge reaches the
+registers 376.7 to 524.9 ps after the pin at SS, 294.5 to 396.7 ps at TT
+and 242.2 to 327.4 ps at FF. On the mean over every register, flat at SS,
+the top's registers are clocked at 498.7 ps, and the mean of each bank's
+registers lies from -18.6 to +7.7 ps of it (``make clock-arrival``). The aim of
 400 ps for the top was not met and stands open in ``signoff/pending``.
 Inside each bank a root clock gate stops the bank's tree while the bank has
 no work (CHARR-LLR Design Specification, section 3.6).

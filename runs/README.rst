@@ -164,6 +164,15 @@ top-route-68         top      ECO          +25.7     0           +9.7     n/a   
 top-route-69         top      ECO          +11.6     0           +9.5     n/a      n/a   n/a
 release-1.3          llr_bank sign-off     +27.9     0           +5.7     n/a      0     n/a
 release-1.3          top      sign-off     +21.9     0           +3.2     1        0     n/a
+bank-route-34        llr_bank ECO          +9.8      0           +6.5     n/a      0     n/a
+bank-route-34        llr_bank sign-off     +9.4      0           +6.1     n/a      0     n/a
+top-route-70         top      ECO          +2.0      0           +10.2    2        n/a   n/a
+top-route-70         top      sign-off     -1.1      -1.1        +0.6     n/a      n/a   n/a
+                              timing
+top-route-71         top      ECO          +9.2      0           +10.2    2        0     n/a
+top-route-71         top      sign-off     +6.2      0           +0.6     2        0     n/a
+release-1.4          llr_bank sign-off     +9.4      0           +6.1     n/a      0     n/a
+release-1.4          top      sign-off     +6.2      0           +0.6     2        0     n/a
 ==================== ======== ============ ========= =========== ======== ======== ===== ===========
 
 The area is that of the standard cells after placement repair, without taps
@@ -282,3 +291,12 @@ sides (``release-1.3.rst``). The final pair of release 1.3 is
 ``bank-route-33`` and ``top-route-66``, and the rows ``release-1.3`` are
 its whole sign-off runs from a clean clone of commit 7d5c1a1; the top's
 overflow is the one gcell edge one track over the reserve.
+``bank-route-34`` and ``top-route-70`` are the first builds of the RTL
+with the mended histogram copy and lost reads, and ``top-route-71`` is
+the same top with hold buffers made faster after the routed repair
+(``function-faults-first.rst``). Their sign-off rows are whole runs
+without ``--record`` in the working build, but for ``top-route-70``'s
+timing. The final pair of release 1.4 is ``bank-route-34`` and
+``top-route-71``, and the rows ``release-1.4`` are its whole sign-off runs
+from a clean clone of commit 649852f (``release-1.4.rst``); the top's
+overflow is the two gcell edges one track over the reserve.
