@@ -32,6 +32,15 @@ loading them a second time (CHARR-LLR Design Specification, section 3.4).
 The top does not make such a hold, so the fault lay in the partition's
 contract alone.
 
+The same causes were looked for in the rest of the RTL. Of the registers
+that the register port reads, ``SLOT_STATUS`` and ``EMIT_STATUS`` come
+from the slot state itself, and ``PROPOSAL`` may change before the slot
+is FREE (section 5.4); the others hold configuration or counts. Of the
+stages behind the hold, the top's gather registers load only in cycles
+that are not held, with the banks' delay, the bank's histogram counts only
+in cycles that are not frozen, and the table reads of a start do not
+depend on the hold. No other place was found.
+
 2 Checks
 ========
 
